@@ -1,0 +1,805 @@
+Sangli-MMA specification
+========================
+
+Sangli-MMA is the matrix multiply-accumulate unit of a shader core SIMD. It
+computes D = A·B + C on 16x16 tiles, with A and B in BF16 and C and D in FP32,
+for four tile contexts held in its own register file. Each output element is a
+chain of eight dot2 steps over adjacent product pairs, as described in the
+arithmetic reference "RDNA 3 matrix accelerator internals", section "WMMA
+arithmetic details". The bit-level rules of a step are specified in
+:doc:`arithmetic`, and the bit-exact reference model is ``model/mma_model.py``.
+
+The block runs at 800 MHz on ASAP7 with the metal stack cut to M7. It is
+hardened flat as one level, ``sangli_mma``, with eight register-file macros.
+What is seen at the ports (ops, beats, result beats, ordering, status, ring
+and reset) is specified in :doc:`interface`. This document specifies how the
+block is built to meet it, and derives the sizes and margins that the
+implementation is held to.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Name
+     - Value
+     - Notes
+   * - ``LANES``
+     - 8
+     - Lanes that compute in parallel. Values from 6 to 10 are legal in the
+       RTL, but only 8 is built and closed (see `Tile schedule`_).
+   * - ``SLOTS``
+     - 3
+     - Outputs interleaved in each lane, set by the three-cycle accumulator
+       loop.
+   * - ``CONTEXTS``
+     - 4
+     - Tile contexts. Each owns one A/B bank and one C/D bank.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - Mode
+     - Period
+     - Domain
+   * - ``clk``
+     - ``func``
+     - 1.25 ns
+     - The core: op queue, write path, engine, lanes, read-out, status and
+       the register-file macros (``rclk`` and ``wclk``).
+   * - ``ring_clk``
+     - ``func``
+     - 10 ns
+     - The ring segment and the lane-enable register. Asynchronous to
+       ``clk``.
+   * - ``clk``
+     - ``shift``
+     - 10 ns
+     - Every flip-flop, the ring domain included, with ``test_mode`` at 1.
+
+The ring domain is clocked from the output of ``mma_clock_mux``, which selects
+``clk`` when ``test_mode`` is 1 and ``ring_clk`` otherwise. ``test_mode`` is a
+constant in each mode (0 in ``func``, 1 in ``shift``). Each lane has its own
+clock gate (see `Test structures`_), and every other core flip-flop is on the
+ungated ``clk`` tree.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each goes through its
+own ``mma_reset_sync`` of two plain D flip-flops, which gives an active-high
+synchronous reset for its domain. Every flip-flop is a plain D flip-flop
+with no reset pin, because ASAP7 has no scan flip-flop with an asynchronous
+reset. Only control and valid state takes the reset: queues, scoreboard
+counters, sequencer counters, handshakes, status and ring. Datapath registers
+(collectors, crossbar, staging, queue data, lane pipeline and write-back
+buffer) have no reset and are qualified by valid bits. This keeps a reset gate
+off nearly all of the roughly 13,000 D pins (see `Sizes`_).
+
+Register file
+-------------
+
+Eight ``fakeregfile_128x64`` macros hold the four contexts. Each macro is a
+1R1W array of 128 words of 64 bits with a bit write mask, and sits in its own
+``mma_regfile_bank`` wrapper. Read data appears after the ``rclk`` edge that
+samples the read, so it is used in the following cycle. A read and a write of
+one word at the same edge return the old data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Bank
+     - Words
+     - Contents
+     - Layout
+   * - AB\ *k*
+     - 0 to 63
+     - A of context *k*
+     - Row *i* in words 4\ *i* to 4\ *i* + 3. Word *w* of the row holds
+       A[*i*][4\ *w* + *e*] in bits [16\ *e* + 15 : 16\ *e*], *e* = 0 to 3.
+   * - AB\ *k*
+     - 64 to 127
+     - B of context *k*
+     - Column *j* in words 64 + 4\ *j* to 64 + 4\ *j* + 3. Word *w* of the
+       column holds B[4\ *w* + *e*][*j*] in bits [16\ *e* + 15 : 16\ *e*].
+   * - CD\ *k*
+     - 0 to 127
+     - C, then D, of context *k*
+     - Element (*i*, *j*) in half *h* = *j* mod 2 (bits [32\ *h* + 31 :
+       32\ *h*]) of word 8\ *i* + ⌊\ *j*/2⌋. D overwrites C in place.
+
+A write beat fills four consecutive words of one bank, one word a cycle. Each
+bank is exactly full: A and B take 2 × 16 × 16 × 16 bits = 8,192 bits, and C/D
+takes 16 × 16 × 32 bits = 8,192 bits. The file holds 65,536 bits in total.
+
+An AB bank is read by the engine and written by the write path. A CD bank is
+read by the engine for C values or by the read-out, and written by the write
+path or by the write-back. The ordering rules keep the two users of one port
+on different contexts, so the selection at each bank is by context alone. Each consumer
+selects the returning data of its bank with a registered context, through a
+4:1 bank mux in the cycle after the read.
+
+The macro comes with a single typical Liberty view and no power data. Its
+arcs are derated by 10% at every corner, and every figure that depends on it
+is an estimate.
+
+Units
+-----
+
+The RTL has one module a file, named ``mma_*``, under ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Unit
+     - Function
+   * - ``mma_op_queue``
+     - Takes ops, decodes them and checks the reserved bits. Holds an MMA
+       queue and a READ queue of two entries each, both issued in order, and
+       the per-context scoreboard. ``op_ready`` is registered.
+   * - ``mma_write_path``
+     - Takes write beats into a queue of four entries behind a registered
+       ``wr_ready``. Interlocks the head beat against earlier ops on its
+       context. Two staging registers (AB and CD) write their beats' words
+       into the banks, one word a cycle each, in parallel.
+   * - ``mma_regfile_bank`` (8)
+     - Macro wrapper.
+   * - ``mma_tile_sequencer``
+     - Column-to-lane map, group, slot and step counters, A, B and C read
+       addresses, lane valid bits and write-back tags. Holds a current and a
+       next MMA.
+   * - ``mma_a_collector``
+     - The three A rows of the current group and of the next group.
+   * - ``mma_b_collector``
+     - For each lane, its current and next B column.
+   * - ``mma_c_collector``
+     - For each lane and slot, the C value for the next group's step 0.
+   * - ``mma_crossbar``
+     - Registers, for each lane and cycle, the A pair of the slot's row
+       (common to all lanes), the B pair of the lane's column and, at step 0,
+       its C value. This register is the lane's X stage.
+   * - ``mma_lane`` (``LANES``)
+     - One dot2 step a cycle, three interleaved outputs.
+   * - ``mma_writeback``
+     - Gathers finished elements and writes adjacent columns as masked 64-bit
+       words into the C/D bank.
+   * - ``mma_readout``
+     - Runs a READ. Reads the 128 words of a C/D bank and presents them as
+       32 registered beats.
+   * - ``mma_status``
+     - Sticky status, the captured lane enables and the core side of the ring
+       handshakes.
+   * - ``mma_ring``
+     - Ring segment, lane-enable register and the ring side of the
+       handshakes, in the ring domain.
+   * - ``mma_sync``, ``mma_reset_sync``
+     - Two-flop synchronizer and reset synchronizer.
+   * - ``mma_clock_gate``, ``mma_clock_mux``
+     - Integrated clock gate with test enable, and the test clock select.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+A step entering the X register at edge *t* reaches the accumulator at edge
+*t* + 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work ending in the stage's register
+   * - X
+     - Crossbar selection: A pair, B pair, C at step 0, valid, first and last.
+   * - P
+     - Subnormal inputs flushed, two exact 8x8 significand products, exponent
+       sums and operand classes.
+   * - S1
+     - Maximum exponent of the three terms, alignment with truncation 24 bits
+       below it, sign correction.
+   * - S2
+     - Three-term add.
+   * - acc
+     - Normalization, flush to +0 below the cutoff, FP32 round to nearest
+       even, overflow, and NaN priority (input, then invalid, then
+       accumulator).
+
+The loop from the accumulator through S1 and S2 back to the accumulator holds
+exactly three registers. The three slots of a lane occupy these three
+registers in turn, so step *k* + 1 of a slot enters X three cycles after step
+*k*. Step 0 takes the C value from X in place of the accumulator. After step 7
+the accumulator holds the element, which goes to the write-back.
+
+Tile schedule
+-------------
+
+With all eight lanes enabled, lane *l* owns columns *l* and *l* + 8. Every
+lane walks the same 32 outputs: column *l* rows 0 to 15, then column *l* + 8
+rows 0 to 15. The outputs are taken three at a time as a group, one in each
+slot. A group lasts 24 cycles, and in cycle *c* of a group each lane works on
+slot *c* mod 3 at step ⌊\ *c*/3⌋. All lanes therefore work on the same row in
+the same cycle, and one A pair serves every lane. The last group holds two
+outputs and an empty slot, which gives 11 groups and 264 cycles a tile.
+
+With *L* lanes enabled, the enabled lanes are ranked in order of their
+numbers, and the lane of rank *q* owns columns *q* + *L*·\ *n* for *n* = 0, 1,
+and so on while the column is below 16. Each lane walks 16·⌈16/\ *L*\ ⌉
+outputs, and a lane whose column would be 16 or more leaves that output empty.
+A tile takes
+
+   cycles = 24 · ⌈16 · ⌈16/\ *L*\ ⌉ / 3⌉
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Lanes *L*
+     - Outputs a lane
+     - Groups
+     - Cycles a tile
+     - Products a lane and cycle
+   * - 6
+     - 48
+     - 16
+     - 384
+     - 1.78
+   * - 7
+     - 48
+     - 16
+     - 384
+     - 1.52
+   * - 8
+     - 32
+     - 11
+     - 264
+     - 1.94
+   * - 9
+     - 32
+     - 11
+     - 264
+     - 1.72
+   * - 10
+     - 32
+     - 11
+     - 264
+     - 1.55
+
+Only eight lanes keep each lane near two products a cycle, because 8 divides
+16. Another lane count needs a schedule that keeps two products a lane-cycle,
+costed before it is chosen, and a throughput goal restated for it. At eight
+lanes a tile is 4,096 products in 264 cycles, 15.5 a cycle against a peak of
+16.
+
+The engine holds a current and a next MMA. The next MMA's collectors are filled
+during the current one's last groups, and its first group follows the current
+one's last group directly, so the pipeline drains under the next tile and 264
+cycles is the sustained interval. A group starts only when its A rows, its B
+columns and its C values are all present, and otherwise waits at the group
+boundary. Once started, a group runs its 24 cycles without a stall.
+
+Effective lane mask
+~~~~~~~~~~~~~~~~~~~
+
+Each MMA takes its effective mask when its prefetch begins: the captured lane
+enables of the lanes that exist, or all lanes if that is zero, which also sets
+the ``illegal`` status bit. The MMA keeps this mask for its lane map, its
+collector loads and the lane clock gates until its last element is written
+back. A ring update in mid-tile therefore changes only MMAs whose prefetch
+begins after the core has captured it.
+
+Data movement
+~~~~~~~~~~~~~
+
+The A collector loads a group's three rows (12 reads) into one of its two group
+slots once the group two before it has finished. The B collector has two
+column registers a lane, used alternately by a column counter that runs on
+across tiles, so column *n* + 2 reuses the register of column *n* once that
+column's last group has finished. A column load is four reads for each lane
+with a valid column. The C collector holds one FP32 value a lane and slot for
+the next group. It reads, for each slot, the C/D words that cover the enabled
+lanes' columns (at most four words with eight lanes) once the current group
+has taken its C in cycles 0 to 2. MMA_ZC reads no C.
+
+Each cycle the engine issues at most one AB-bank read, with A rows ahead of B
+columns when the next group's rows are due, and one CD-bank read. The
+write-back delays the sequencer's tag (context, row, column index, lane valid
+bits, slot) to match the lane latency, gathers the results of each slot in a
+buffer of three slot entries, and drains it as masked writes. Word 8\ *r* +
+*m* holds columns 2\ *m* and 2\ *m* + 1, and each half is written only if its
+lane computed it.
+
+The accesses of one tile at eight lanes are listed below, each against the 264
+cycles of the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 14 16
+
+   * - Bank port
+     - Traffic
+     - Words
+     - Share of 264
+   * - AB read
+     - A rows, 32 × 4 words. B columns, 16 × 4 words.
+     - 192
+     - 73%
+   * - CD read
+     - C values, 32 slots × 4 words.
+     - 128
+     - 48%
+   * - CD write
+     - D, 32 slots × 4 words.
+     - 128
+     - 48%
+
+Fetching the row of the last group's empty slot adds four AB reads. The A
+rows of a group need 12 of its 24 cycles, so each group leaves 12 AB cycles for
+B columns. The next tile's first columns (32 reads) fit in the 60 free cycles
+of the current tile's last five groups, and its second columns fit in the
+first five groups of its own tile in the same way.
+
+The operand write port needs 64 beats for a full tile: 16 A rows and 16 B
+columns into the AB bank, and 32 C halves into the CD bank, four words each.
+The AB and CD staging registers write in parallel, 128 words each, so with
+A/B and C beats alternating a tile's operands are written in 128 cycles, about
+half of the tile interval. A READ reads 128 words and takes at least 128
+cycles. Writing the next context's operands and reading the last context's D
+can therefore both keep pace with the sustained MMA rate.
+
+Ordering and hazards
+--------------------
+
+The order of ops and beats, and the outcome wherever two requests meet on one
+context, bank or cycle, are specified in :doc:`interface`, section "Order and
+interlocks". The implementation meets them as follows.
+
+Each accepted op and beat takes a snapshot of the earlier work it depends on,
+as counters that count down on completion events. An MMA counts earlier MMAs
+and READs outstanding on its context and earlier beats pending to its AB and
+CD banks. A READ counts earlier MMAs on its context and earlier beats to its CD
+bank. A beat counts earlier ops that use its bank: MMAs for an A or B beat, and
+MMAs and READs for a C beat. A beat accepted in the same cycle as an op is
+counted as earlier than the op. A queued op issues when its counters are zero,
+and an MMA also waits until the core holds captured lane enables. A beat waits
+at the head of the write queue until its counters are zero, and the beats
+behind it wait with it.
+
+MMAs and READs issue from separate in-order queues, so a READ waiting for its
+context's MMA does not hold back a later MMA on another context. An op never
+waits for a later beat and a beat never waits for a later op, so the two ports
+cannot block each other. The completion events are the last write-back of an
+MMA (``mma_done``), the last bank read of a READ (``read_done``) and the last
+word of a beat (``beat_done``).
+
+Ring and crossings
+------------------
+
+The ring segment is ``LANES`` + 6 = 14 bits, with the bit order given in
+:doc:`interface`, section "Ring". The segment shifts one bit a ``ring_clk``
+cycle while ``ring_shift`` is high, and ``ring_out`` is the segment's last
+register. The lane enables and sticky status reach the other domain through
+two handshakes on levels, each carried by synchronizers, and all data that
+crosses is held stable while its qualifier passes through a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Register
+     - Domain
+     - Function
+   * - ``seg[13:0]``
+     - ring
+     - Segment. Reset to zeros.
+   * - ``en_reg``
+     - ring
+     - Lane-enable register, loaded from the segment by an update. Reset to
+       all ones.
+   * - ``clear_hold``
+     - ring
+     - The update's clear bit.
+   * - ``upd_req``, ``pending``
+     - ring
+     - Update request, and a status load still owed to the segment.
+   * - ``mask_ans``
+     - ring
+     - Answer toggle for the core's mask request.
+   * - ``lane_enable``, ``mask_valid``
+     - core
+     - Captured lane enables, and whether they have been captured since the
+       core reset.
+   * - ``sticky[4:0]``, ``held[4:0]``
+     - core
+     - Sticky status, and the copy returned to the ring.
+   * - ``upd_ack``
+     - core
+     - Update acknowledge.
+   * - ``mask_req``
+     - core
+     - Mask request. Set by the core reset, cleared when enables are
+       captured.
+
+Update handshake
+~~~~~~~~~~~~~~~~
+
+The update is a four-phase handshake on ``upd_req`` and ``upd_ack``.
+
+1. An update (``ring_update`` high, ``ring_shift`` low, handshake idle) loads
+   ``en_reg`` from the enable field and ``clear_hold`` from the clear bit, and
+   raises ``upd_req`` and ``pending``.
+2. When the synchronized request is high and ``upd_ack`` is low, the core
+   captures ``en_reg`` into ``lane_enable``, sets ``mask_valid``, clears
+   ``mask_req``, copies ``sticky`` into ``held`` and raises ``upd_ack``. In
+   the same cycle it clears ``sticky`` if ``clear_hold`` is set. An event in
+   that cycle is added after the clear, so no event is lost between copy and
+   clear.
+3. When the synchronized acknowledge is high, the ring loads ``held`` into the
+   status field if ``pending`` is still set, and drops ``upd_req``. A shift
+   before this point clears ``pending``, so the shifted data is kept.
+4. The core drops ``upd_ack`` when it sees the request low. The handshake is
+   busy while ``upd_req`` or the synchronized acknowledge is high, and an
+   update in that time is ignored.
+
+The core answers a request within four ``clk`` cycles (5 ns), half a
+``ring_clk`` cycle. The status field is then loaded at the third ``ring_clk``
+edge after the update, and the handshake is idle after the fifth. The wait of
+eight ``ring_clk`` cycles that :doc:`interface` asks of the ring master leaves
+two edges of margin.
+
+Mask request after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears ``mask_valid`` and sets ``mask_req``, which stays high
+until enables are captured. While the synchronized ``mask_req`` is
+high, the ring flips ``mask_ans`` at once and then every eight ``ring_clk``
+cycles. On a change of the synchronized ``mask_ans``, the core captures
+``en_reg``, sets ``mask_valid`` and clears ``mask_req``. This path carries
+enables only, with no status copy, clear or acknowledge, so an answer that
+repeats does no harm. MMAs wait for ``mask_valid``, so the lane enables are
+always taken through the handshake and not sampled unsynchronized.
+
+Resets and the handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both handshakes work on levels, because a reset of either domain alone must
+not make the other side act, and a short core reset must not lose the
+request. A toggle would return to zero when its domain is reset, and the other
+side would read that as an event. A falling ``upd_req`` or ``upd_ack`` only
+completes a handshake, and no capture, copy or clear is tied to it. ``mask_req`` is a
+level that holds from the core reset until the capture, and the ring repeats
+its answer until it sees the request fall, so an answer that arrives while the
+core is in reset is sent again.
+
+The ``mask_ans`` edge detector is loaded with its synchronizer's output while
+the core is in reset, so nothing pulses until the chain holds real data. The
+ring's synchronized reset is brought into the core through ``mma_sync``, and
+the core ignores ``upd_req`` and ``mask_ans`` while it is high and for three
+``clk`` cycles after, during which the detector is also loaded. The ring
+holds ``upd_req`` until it sees an acknowledge, so an update taken during a
+core reset is answered after the core leaves reset.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``upd_req``
+     - ring to core
+     - Two-flop synchronizer.
+   * - ``upd_ack``
+     - core to ring
+     - Two-flop synchronizer.
+   * - ``mask_req``
+     - core to ring
+     - Two-flop synchronizer.
+   * - ``mask_ans``
+     - ring to core
+     - Two-flop synchronizer and a reset-safe edge detector.
+   * - synchronized ring reset
+     - ring to core
+     - Two-flop synchronizer.
+   * - ``en_reg``, ``clear_hold``
+     - ring to core
+     - Held data, qualified by the synchronized ``upd_req`` or ``mask_ans``.
+   * - ``held``
+     - core to ring
+     - Held data, qualified by the synchronized ``upd_ack``.
+   * - ``rst_n``, ``ring_rst_n``
+     - pin to domain
+     - Reset synchronizers.
+
+``en_reg`` and ``clear_hold`` change only on an accepted update, which cannot
+happen while the handshake is busy, so they are stable from before
+``upd_req`` rises until the core has acknowledged. Against ``mask_ans`` they
+are stable for at least one ``ring_clk`` cycle (10 ns) after the flip, and the
+core captures within four ``clk`` cycles (5 ns) of it. ``held`` is written
+in the cycle that raises ``upd_ack`` and is not written again before the next
+request.
+
+Test structures
+---------------
+
+Scan is full, in 16 chains whose lengths are within 10% of each other. The RTL
+holds plain D flip-flops and leaves ``scan_in`` unread and ``scan_out`` tied
+low. After the floorplan the flip-flops are swapped for scan flip-flops, and
+after the first global placement the chains are stitched by location. The scan
+ports are listed as inserted in the sign-off configuration.
+``scan_en`` drives every scan flip-flop and the test enable of every clock
+gate, through its own buffer tree. With about 13,000 flip-flops (see `Sizes`_)
+a chain holds about 800, and one load takes about 8 µs at 100 MHz.
+
+Each lane's flip-flops, the X register among them, are clocked through an
+``mma_clock_gate`` (ICG with test enable). Its enable is the core reset or the
+lane's active bit, which the sequencer holds from the start of an MMA's
+prefetch until its last write-back for every lane in that MMA's effective
+mask. A lane stops only when its work is done, and every flip-flop sees clock
+edges while reset is asserted.
+
+With ``test_mode`` at 1, ``mma_clock_mux`` clocks the ring domain from
+``clk``, so every flip-flop shifts on one clock. ``test_mode`` and
+``scan_en`` must be 0 in functional operation.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L in a 3:2 bounding box W x H, with the north-east corner of
+0.4 W x 0.45 H cut out for the vector register file. The L covers
+
+   W·H − 0.4 W · 0.45 H = 0.82 W·H
+
+About 6,500 µm² of cells and 2,250 µm² of macros (8 × 8.36 µm × 33.6 µm =
+2,247 µm²) at 50% utilization need 17,500 µm². With W = 1.5 H this gives
+W·H = 21,340 µm², H about 120 µm and W about 180 µm. The notch is then about
+72 µm x 54 µm, with its inner corner at (0.6 W, 0.55 H), about (108 µm,
+66 µm).
+
+The cell estimate is low against the flip-flop count below. About 13,000 scan
+flip-flops of 0.3645 µm² (SDFHx1) take 4,700 µm² by themselves. The outline is
+therefore set from the area of the first synthesized netlist with the same
+rule, W = √(3.66 · (cells + macros)) for cell and macro area in µm², and
+frozen at RTL freeze.
+
+Pins
+~~~~
+
+The notch pins follow the vector register file's bit order, from the inner
+corner outward, as :doc:`interface` lists in section "Pins". ASAP7 has
+horizontal M4 and vertical M5 at a pitch of 0.048 µm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 16 14 30
+
+   * - Edge
+     - Layer
+     - Length
+     - Pins
+     - Tracks a pin
+   * - Notch, facing east (operand write)
+     - M4
+     - 0.45 H, 54 µm
+     - 267
+     - 1,125 tracks, 4.2
+   * - Notch, facing north (result)
+     - M5
+     - 0.4 W, 72 µm
+     - 271
+     - 1,500 tracks, 5.5
+   * - West (op)
+     - M4
+     - H, 120 µm
+     - 66
+     - 2,500 tracks, 38
+   * - South (clocks, resets, ring, scan)
+     - M5
+     - W, 180 µm
+     - 42
+     - 3,750 tracks, 89
+
+The write edge carries ``wr_valid``, ``wr_ready``, 9 address and 256 data
+pins, and the result edge ``rd_valid``, ``rd_ready``, 256 data, 8 tag and 5
+index pins. Power straps on M5 take some of the result edge's tracks, which
+the pin placement must skip. Even with a fifth of the tracks lost, both notch
+edges keep more than three free tracks a pin. The north and east edges carry no
+pins.
+
+Placement
+~~~~~~~~~
+
+The macros are kept in R0 or MY, so that their M4 pins face the logic
+horizontally, with 2 µm halos. They form one cluster against the inner corner,
+the AB banks in the north half nearest the operand write edge and the CD banks
+in the south half nearest the result edge. Four macros side by side with
+their halos take about 49 µm x 38 µm, so the cluster of two such rows is about
+49 µm x 75 µm.
+
+The write path sits along the operand write edge and the read-out along the
+result edge. The sequencer, collectors, crossbar and write-back fill the elbow
+around the cluster. Lanes 0 to 3 occupy the west arm and lanes 4 to 7 the
+south arm, each as a compact region with its write-back output facing the
+cluster. The op queue sits at the west edge with a registered path to the
+sequencer, and the ring, reset synchronizers and clock entry sit at the south
+edge. About 600 crossbar and gather wires turn the inner corner on M4 to M7.
+A check in CI of these rules on the placed design (utilization, keep-outs,
+pin sides, macro orientation, scan chains and routing layers) is planned.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - horizontal
+     - Follow-pins on the cell rows.
+   * - M5
+     - vertical
+     - Straps, and straps over each macro that join its M4 supply stripes.
+   * - M6
+     - horizontal
+     - Straps.
+   * - M7
+     - vertical
+     - Straps that are the block's supply pins, where the chip grid joins.
+
+Nothing is drawn above M7. Straps may take at most 25% of the M6 and of the M7
+tracks inside the outline, and the grid is planned for about 20%. A strap
+pair blocks its width plus spacing on each side, and the share is the blocked
+tracks of a pair over the pair pitch in tracks. For example, a strap 0.288 µm
+wide blocks about six tracks of 0.064 µm, so a pair every 3.84 µm takes 20% and
+the pair pitch must stay above about 3.1 µm.
+
+Static IR drop may be at most 2.5% of each rail at the SS corner, that is
+15.75 mV of 0.63 V on VDD and on VSS, at the activity of the testbench's
+sustained workload. Each macro is taken as 2.5 mW (about 4 mA), an estimate
+because the macro has no power data. This budget is the block's share, counted
+from its M7 pins.
+
+Timing budgets
+--------------
+
+Setup is closed at SS, 0.63 V, 100 C, with 38 ps of uncertainty and 5% OCV on
+cells and nets. ``func`` at 1.25 ns is the binding mode, and leaves 1,212 ps
+of the cycle after uncertainty. Hold is closed in both modes at SS and FF with
+8 ps of uncertainty.
+
+Ports
+~~~~~
+
+The port delays are those of :doc:`interface`, section "Timing at the ports".
+The budgets below are before the register's own clock-to-output or setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 20 20 22
+
+   * - Port
+     - Delay in and out
+     - Input to register
+     - Register to output
+     - Input to output
+   * - op
+     - 500 ps
+     - 712 ps
+     - 712 ps
+     - 212 ps
+   * - operand write
+     - 560 ps
+     - 652 ps
+     - 652 ps
+     - 92 ps
+   * - result
+     - 625 ps
+     - 587 ps
+     - 587 ps
+     - none (−38 ps)
+   * - ring (10 ns)
+     - 5 ns
+     - 4,962 ps
+     - 4,962 ps
+     - none (−38 ps)
+
+For the write port, 1250 − 560 − 560 − 38 = 92 ps is less than the 116 to
+170 ps that an input buffer, two select gates and an output buffer take at SS
+behind the pin's driver. Every ready output, every result output and ``ring_out`` is
+therefore driven straight from a register, and no input reaches an output
+through logic.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+The loop has three registers in 3 × 1,212 = 3,636 ps. An ASAP7 DFFHQNx1 at SS
+(RVT, 20 ps clock slew, 3 fF load) takes about 90 ps from clock to output and
+at most 20 ps of setup, which leaves about 3,300 ps, or 3,150 ps after the 5%
+derate, for the logic and wires of S1, S2 and the accumulator stage. That is
+about 1,050 ps a stage. Logic may move across the S1 and S2 registers, but the
+loop's total is fixed.
+
+Register file paths
+~~~~~~~~~~~~~~~~~~~
+
+A read's data leaves the macro 218 ps after ``rclk``, 240 ps after the 10%
+derate (218 × 1.1). That leaves 1,212 − 240 = 972 ps, before OCV and setup,
+for the wire out of the cluster, the 4:1 bank mux and the collector's load
+mux into the collector register. Nothing else may sit on this path, so bank
+selects are registered a cycle early.
+
+Macro inputs need 50 ps of setup and 50 ps of hold, 55 ps each after the
+derate. Paths into the macros are register to macro only, with 1,212 − 55 =
+1,157 ps before clock-to-output. Every macro input needs at least 63 ps of
+delay from its launching register (55 ps of hold and 8 ps of uncertainty),
+beyond the clock skew between them.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 46 22
+
+   * - Storage
+     - Make-up
+     - Flip-flops
+   * - A collector
+     - 2 groups × 3 rows × 256 bits
+     - 1,536
+   * - B collector
+     - 8 lanes × 2 columns × 256 bits
+     - 4,096
+   * - C collector
+     - 3 slots × 8 lanes × 32 bits
+     - 768
+   * - Crossbar (X)
+     - 8 lanes × (3 × 32 bits + 3)
+     - 792
+   * - Lanes, P to accumulator
+     - 8 × about 350
+     - 2,800
+   * - Write-back buffer
+     - 3 slots × 8 lanes × 32 bits
+     - 768
+   * - Write path
+     - 4 beats × 265 bits, 2 staging registers
+     - about 1,600
+   * - Read-out
+     - beat assembly and output register, 2 × about 265 bits
+     - about 530
+   * - Control, status and ring
+     - queues, counters, handshakes
+     - about 500
+   * - Total
+     -
+     - about 13,000
+
+The register file holds 65,536 bits in eight macros, 2,247 µm² in all. The
+instance target is about 50,000 as placed with eight lanes, by the project's
+own count. The locked cell limit of 100,000 is a ceiling at twice that
+estimate, since synthesis settings alone move the count by half. At most 32%
+of the cells may be SLVT.
+
+Measured figures
+----------------
+
+Figures that come from the built design (cell, flip-flop and SLVT counts,
+slack, IR drop, strap share and the sustained tile interval, reported by the
+testbench as ``tile_cycles``) are not kept in this document. They are reported
+in the README's table of targets and results, and run by run in ``runs/``.
+The review of this plan and its fixes are kept in :doc:`design_review`.
