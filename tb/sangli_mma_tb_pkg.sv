@@ -1,0 +1,805 @@
+`timescale 1ns/1ps
+
+package sangli_mma_tb_pkg;
+
+  localparam logic [3:0] OP_MMA = 4'h1;
+  localparam logic [3:0] OP_MMA_ZC = 4'h2;
+  localparam logic [3:0] OP_READ = 4'h3;
+  localparam logic [1:0] KIND_A = 2'd0;
+  localparam logic [1:0] KIND_B = 2'd1;
+  localparam logic [1:0] KIND_C = 2'd2;
+  localparam logic [1:0] KIND_BAD = 2'd3;
+  localparam int ILLEGAL = 4;
+  localparam int SLOTS = 64;
+
+  typedef struct packed {
+    logic [63:0] data;
+    int after;
+    int not_before;
+    int gap;
+    bit pair;
+  } op_item_t;
+
+  typedef struct packed {
+    logic [8:0] address;
+    logic [255:0] data;
+    int after;
+    int not_before;
+    int gap;
+    bit pair;
+  } beat_item_t;
+
+  // dot2 step
+  function automatic bit bf16_nan(input logic [15:0] x);
+    return x[14:7] == 8'hff && x[6:0] != 7'd0;
+  endfunction
+
+  function automatic bit bf16_inf(input logic [15:0] x);
+    return x[14:7] == 8'hff && x[6:0] == 7'd0;
+  endfunction
+
+  function automatic bit bf16_zero(input logic [15:0] x);
+    return x[14:7] == 8'd0;
+  endfunction
+
+  function automatic longint align(input longint magnitude, input int shift);
+    if (shift >= 0) return magnitude << shift;
+    if (shift <= -62) return 0;
+    return magnitude >> (-shift);
+  endfunction
+
+  // returns {underflow, overflow, nan_in, invalid, d}
+  function automatic logic [35:0] dot2(input logic [15:0] a0, input logic [15:0] a1,
+                                       input logic [15:0] b0, input logic [15:0] b1,
+                                       input logic [31:0] c);
+    /* verilator no_inline_task */
+    logic s0, s1, sc, inf0, inf1, zero0, zero1, c_nan, c_inf, c_zero, negative, flush;
+    int e0, e1, ec, big, top, shift, exponent;
+    longint t0, t1, tc, sum, magnitude, mantissa, rest, half;
+
+    if (bf16_nan(a0) || bf16_nan(a1) || bf16_nan(b0) || bf16_nan(b1)) return {4'b0010, 32'hffc00a3d};
+
+    s0 = a0[15] ^ b0[15];
+    s1 = a1[15] ^ b1[15];
+    sc = c[31];
+    inf0 = bf16_inf(a0) || bf16_inf(b0);
+    inf1 = bf16_inf(a1) || bf16_inf(b1);
+    zero0 = bf16_zero(a0) || bf16_zero(b0);
+    zero1 = bf16_zero(a1) || bf16_zero(b1);
+    c_nan = c[30:23] == 8'hff && c[22:0] != 23'd0;
+    c_inf = c[30:23] == 8'hff && c[22:0] == 23'd0;
+    c_zero = c[30:23] == 8'd0;
+
+    if ((inf0 && zero0) || (inf1 && zero1) || (inf0 && inf1 && s0 != s1) ||
+        (inf0 && c_inf && s0 != sc) || (inf1 && c_inf && s1 != sc))
+      return {4'b0001, 32'hffc00000};
+    if (c_nan) return {4'b0000, c | 32'h00400000};
+    if (inf0) return {4'b0000, s0, 8'hff, 23'd0};
+    if (inf1) return {4'b0000, s1, 8'hff, 23'd0};
+    if (c_inf) return {4'b0000, c};
+
+    // alignment
+    big = -100000;
+    e0 = 0;
+    e1 = 0;
+    if (!zero0) begin
+      e0 = int'(a0[14:7]) + int'(b0[14:7]) - 254;
+      big = e0;
+    end
+    if (!zero1) begin
+      e1 = int'(a1[14:7]) + int'(b1[14:7]) - 254;
+      if (e1 > big) big = e1;
+    end
+    ec = c_zero ? -126 : int'(c[30:23]) - 127;
+    if (ec - 2 > big) big = ec - 2;
+
+    t0 = 0;
+    t1 = 0;
+    tc = 0;
+    if (!zero0) t0 = align(longint'({1'b1, a0[6:0]}) * longint'({1'b1, b0[6:0]}), e0 - big + 10);
+    if (!zero1) t1 = align(longint'({1'b1, a1[6:0]}) * longint'({1'b1, b1[6:0]}), e1 - big + 10);
+    if (!c_zero) tc = align(longint'({1'b1, c[22:0]}), ec - big + 1);
+
+    sum = (s0 ? -t0 : t0) + (s1 ? -t1 : t1) + (sc ? -tc : tc);
+    sum = sum - (s0 ? 64'sd1 : 64'sd0) - (s1 ? 64'sd1 : 64'sd0) + (sc ? 64'sd2 : 64'sd0);
+    if (sum == 0) return {4'b0000, 32'd0};
+
+    // flush below 2^-126 - 2^-151, silently when every term is zero
+    negative = sum < 0;
+    magnitude = negative ? -sum : sum;
+    shift = big + 127;
+    if (shift >= 0) flush = shift <= 26 && (magnitude << shift) < 64'sd33554431;
+    else flush = -shift >= 30 || magnitude < (64'sd33554431 << (-shift));
+    if (flush) return {zero0 && zero1 && c_zero ? 4'b0000 : 4'b1000, 32'd0};
+
+    // round to nearest even
+    top = 0;
+    for (int n = 0; n < 62; n++) if (magnitude[n]) top = n;
+    if (top <= 23) begin
+      mantissa = magnitude << (23 - top);
+    end else begin
+      mantissa = magnitude >> (top - 23);
+      rest = magnitude & ((64'sd1 << (top - 23)) - 1);
+      half = 64'sd1 << (top - 24);
+      if (rest > half || (rest == half && mantissa[0])) mantissa = mantissa + 1;
+      if (mantissa == (64'sd1 << 24)) begin
+        mantissa = mantissa >> 1;
+        top = top + 1;
+      end
+    end
+    exponent = top + big - 24;
+    if (exponent > 127) return {4'b0100, negative, 8'hff, 23'd0};
+    return {4'b0000, negative, 8'(exponent + 127), mantissa[22:0]};
+  endfunction
+
+  // one element from a row of A and a column of B (entry k in bits 16k+15:16k) and C
+  function automatic logic [35:0] element(input logic [255:0] row, input logic [255:0] column,
+                                          input logic [31:0] c);
+    /* verilator no_inline_task */
+    logic [35:0] step;
+    logic [31:0] accumulator;
+    logic [3:0] flags;
+    accumulator = c;
+    flags = 4'd0;
+    for (int k = 0; k < 16; k += 2) begin
+      step = dot2(row[16*k +: 16], row[16*k+16 +: 16], column[16*k +: 16], column[16*k+16 +: 16],
+                  accumulator);
+      accumulator = step[31:0];
+      flags = flags | step[35:32];
+    end
+    return {flags, accumulator};
+  endfunction
+
+  // exact values only
+  function automatic logic [31:0] f32(input real value);
+    logic [63:0] bits;
+    bits = $realtobits(value);
+    if (value == 0.0) return {bits[63], 31'd0};
+    return {bits[63], 8'(int'(bits[62:52]) - 1023 + 127), bits[51:29]};
+  endfunction
+
+  function automatic logic [15:0] bf16(input real value);
+    logic [31:0] bits;
+    bits = f32(value);
+    return bits[31:16];
+  endfunction
+
+  function automatic int tile_cycles(input logic [7:0] enables);
+    int lanes, passes;
+    lanes = $countones(enables);
+    if (lanes == 0) lanes = 8;
+    passes = (16 + lanes - 1) / lanes;
+    return 24 * ((16 * passes + 2) / 3);
+  endfunction
+
+  function automatic logic [63:0] op_word(input logic [3:0] opcode, input int context_index, input int tag);
+    return {48'd0, 8'(tag), 2'b00, 2'(context_index), opcode};
+  endfunction
+
+  function automatic logic [8:0] beat_address(input int context_index, input logic [1:0] kind, input int index);
+    return {2'(context_index), kind, 5'(index)};
+  endfunction
+
+  function automatic bit beat_illegal(input logic [8:0] address);
+    return address[6:5] == KIND_BAD || (address[6:5] != KIND_C && address[4]);
+  endfunction
+
+  function automatic bit op_illegal(input logic [63:0] data);
+    if (data[3:0] != OP_MMA && data[3:0] != OP_MMA_ZC && data[3:0] != OP_READ) return 1'b1;
+    if (data[7:6] != 2'd0 || data[63:16] != 48'd0) return 1'b1;
+    return data[3:0] != OP_READ && data[15:8] != 8'd0;
+  endfunction
+
+  // the part of the bench that does not touch the ports, kept in a class because Verilator copies
+  // every module task into each caller
+  class mma_bench;
+
+    logic [63:0] rng;
+    int failures;
+    int mismatches_shown;
+
+    // model of the block, in the order ops and beats are taken
+    logic [255:0] model_a [4][16];
+    logic [255:0] model_b [4][16];
+    logic [31:0] model_cd [4][16][16];
+    bit known_a [4][16];
+    bit known_b [4][16];
+    bit known_cd [4][16][16];
+    logic [3:0] mma_unread;
+    logic [4:0] expected_status;
+    bit status_unknown;
+    logic [7:0] ring_enables;
+    logic [7:0] core_enables;
+    int mmas_taken;
+    int illegal_taken;
+
+    // reads in flight
+    logic [31:0] slot_data [SLOTS][256];
+    bit slot_known [SLOTS][256];
+    logic [7:0] slot_tag [SLOTS];
+    int slot_head;
+    int slot_count;
+    int beat_number;
+    int first_beat [256];
+    int read_taken [256];
+    int next_tag;
+
+    // traffic
+    op_item_t op_queue [$];
+    beat_item_t beat_queue [$];
+    op_item_t op_current;
+    beat_item_t beat_current;
+    bit op_busy;
+    bit beat_busy;
+    int op_idle;
+    int beat_idle;
+    int ops_pushed;
+    int beats_pushed;
+    int ops_taken;
+    int beats_taken;
+    int reads_done;
+    int cycle;
+    int last_activity;
+    int last_op_cycle;
+    int last_beat_cycle;
+    bit gaps;
+    bit junk;
+    int result_mode;
+    int result_percent;
+    int burst_left;
+    bit burst_level;
+
+    // staged operands of one tile
+    logic [255:0] stage_a [16];
+    logic [255:0] stage_b [16];
+    logic [31:0] stage_c [16][16];
+
+    // reference cases
+    logic [255:0] case_row [32];
+    logic [255:0] case_column [32];
+    logic [31:0] case_c [32];
+    logic [31:0] case_d [32];
+    int case_count;
+
+    // ring segment as the bench expects it
+    logic [13:0] segment;
+    bit segment_status_known;
+    int updates;
+    int clears;
+
+    function new(input int seed);
+      rng = 64'h2545f4914f6cdd1d ^ (64'(seed) * 64'h9e3779b97f4a7c15);
+      if (rng == 64'd0) rng = 64'd1;
+      failures = 0;
+      mismatches_shown = 0;
+      for (int x = 0; x < 4; x++) forget_context(x);
+      for (int x = 0; x < 4; x++) begin
+        for (int y = 0; y < 16; y++) begin
+          model_a[x][y] = '0;
+          model_b[x][y] = '0;
+          for (int z = 0; z < 16; z++) model_cd[x][y][z] = '0;
+        end
+      end
+      mma_unread = '0;
+      expected_status = '0;
+      status_unknown = 1'b0;
+      ring_enables = 8'hff;
+      core_enables = 8'hff;
+      mmas_taken = 0;
+      illegal_taken = 0;
+      for (int s = 0; s < SLOTS; s++) slot_tag[s] = '0;
+      slot_head = 0;
+      slot_count = 0;
+      beat_number = 0;
+      for (int t = 0; t < 256; t++) begin
+        first_beat[t] = -1;
+        read_taken[t] = -1;
+      end
+      next_tag = 0;
+      op_current = '0;
+      beat_current = '0;
+      op_busy = 1'b0;
+      beat_busy = 1'b0;
+      op_idle = 0;
+      beat_idle = 0;
+      ops_pushed = 0;
+      beats_pushed = 0;
+      ops_taken = 0;
+      beats_taken = 0;
+      reads_done = 0;
+      cycle = 0;
+      last_activity = 0;
+      last_op_cycle = -1;
+      last_beat_cycle = -1;
+      gaps = 1'b0;
+      junk = 1'b0;
+      result_mode = 0;
+      result_percent = 70;
+      burst_left = 0;
+      burst_level = 1'b1;
+      stage_zero();
+      case_count = 0;
+      segment = '0;
+      segment_status_known = 1'b1;
+      updates = 0;
+      clears = 0;
+    endfunction
+
+    // random numbers
+    function logic [31:0] rnd();
+      rng = rng ^ (rng << 13);
+      rng = rng ^ (rng >> 7);
+      rng = rng ^ (rng << 17);
+      return rng[63:32];
+    endfunction
+
+    function int rnd_range(input int low, input int high);
+      return low + int'(rnd() % 32'(high - low + 1));
+    endfunction
+
+    function logic [255:0] rnd_wide();
+      logic [255:0] value;
+      for (int n = 0; n < 8; n++) value[32*n +: 32] = rnd();
+      return value;
+    endfunction
+
+    function void fail(input string message);
+      failures++;
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+      if (failures >= 20) begin
+        $error("BENCH FAIL: stopped after %0d failures", failures);
+        $finish;
+      end
+    endfunction
+
+    // model
+    function void forget_context(input int context_index);
+      for (int y = 0; y < 16; y++) begin
+        known_a[context_index][y] = 1'b0;
+        known_b[context_index][y] = 1'b0;
+        for (int z = 0; z < 16; z++) known_cd[context_index][y][z] = 1'b0;
+      end
+    endfunction
+
+    function void model_beat(input logic [8:0] address, input logic [255:0] data);
+      int context_index, index, row;
+      context_index = int'(address[8:7]);
+      index = int'(address[3:0]);
+      if (beat_illegal(address)) begin
+        expected_status[ILLEGAL] = 1'b1;
+        illegal_taken++;
+        return;
+      end
+      case (address[6:5])
+        KIND_A: begin
+          model_a[context_index][index] = data;
+          known_a[context_index][index] = 1'b1;
+        end
+        KIND_B: begin
+          model_b[context_index][index] = data;
+          known_b[context_index][index] = 1'b1;
+        end
+        default: begin
+          row = int'(address[4:1]);
+          for (int e = 0; e < 8; e++) begin
+            model_cd[context_index][row][8 * int'(address[0]) + e] = data[32*e +: 32];
+            known_cd[context_index][row][8 * int'(address[0]) + e] = 1'b1;
+          end
+        end
+      endcase
+    endfunction
+
+    function void model_op(input logic [63:0] data);
+      int context_index, slot;
+      logic [35:0] result;
+      logic [31:0] c;
+      logic [3:0] flags;
+      bit known, all_known;
+      context_index = int'(data[5:4]);
+      if (op_illegal(data)) begin
+        expected_status[ILLEGAL] = 1'b1;
+        illegal_taken++;
+        return;
+      end
+      if (data[3:0] == OP_READ) begin
+        if (slot_count == SLOTS) begin
+          fail("bench has too many reads in flight");
+          return;
+        end
+        slot = (slot_head + slot_count) % SLOTS;
+        slot_tag[slot] = data[15:8];
+        for (int n = 0; n < 256; n++) begin
+          slot_data[slot][n] = model_cd[context_index][n / 16][n % 16];
+          slot_known[slot][n] = known_cd[context_index][n / 16][n % 16];
+        end
+        first_beat[data[15:8]] = -1;
+        read_taken[data[15:8]] = cycle;
+        slot_count++;
+        mma_unread[context_index] = 1'b0;
+        return;
+      end
+      flags = 4'd0;
+      all_known = 1'b1;
+      for (int n = 0; n < 256; n++) begin
+        c = data[3:0] == OP_MMA_ZC ? 32'd0 : model_cd[context_index][n / 16][n % 16];
+        known = known_a[context_index][n / 16] && known_b[context_index][n % 16] &&
+                (data[3:0] == OP_MMA_ZC || known_cd[context_index][n / 16][n % 16]);
+        result = element(model_a[context_index][n / 16], model_b[context_index][n % 16], c);
+        model_cd[context_index][n / 16][n % 16] = result[31:0];
+        known_cd[context_index][n / 16][n % 16] = known;
+        if (known) flags = flags | result[35:32];
+        else all_known = 1'b0;
+      end
+      expected_status[3:0] = expected_status[3:0] | flags;
+      if (!all_known) status_unknown = 1'b1;
+      if (core_enables == 8'd0) expected_status[ILLEGAL] = 1'b1;
+      mma_unread[context_index] = 1'b1;
+      mmas_taken++;
+    endfunction
+
+    // everything taken and not finished is dropped by a core reset
+    function void drop_traffic(input logic [3:0] keep);
+      op_busy = 1'b0;
+      beat_busy = 1'b0;
+      op_queue.delete();
+      beat_queue.delete();
+      ops_pushed = ops_taken;
+      beats_pushed = beats_taken;
+      slot_count = 0;
+      beat_number = 0;
+      for (int x = 0; x < 4; x++) if (!keep[x]) forget_context(x);
+      mma_unread = '0;
+      expected_status = '0;
+      status_unknown = 1'b0;
+      core_enables = ring_enables;
+    endfunction
+
+    // results
+    function bit result_policy(input logic valid, input logic [4:0] index);
+      case (result_mode)
+        0: return 1'b1;
+        1: return (rnd() % 100) < 32'(result_percent);
+        2: begin
+          if (burst_left <= 0) begin
+            burst_level = !burst_level;
+            burst_left = burst_level ? rnd_range(1, 40) : rnd_range(1, 80);
+          end
+          if (burst_level && valid === 1'b1 && (index == 5'd0 || index == 5'd31) && rnd() % 3 == 0) begin
+            burst_level = 1'b0;
+            burst_left = rnd_range(5, 40);
+          end
+          burst_left--;
+          return burst_level;
+        end
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    function void take_result(input logic [7:0] tag, input logic [4:0] index, input logic [255:0] data);
+      int slot, row, column;
+      logic [31:0] word;
+      last_activity = cycle;
+      if (slot_count == 0) begin
+        fail($sformatf("result beat with no read in flight: tag %0d index %0d", tag, index));
+        return;
+      end
+      slot = slot_head;
+      if (tag !== slot_tag[slot] || index !== 5'(beat_number))
+        fail($sformatf("result beat tag %0d index %0d, expected tag %0d index %0d",
+                       tag, index, slot_tag[slot], beat_number));
+      row = beat_number / 2;
+      for (int e = 0; e < 8; e++) begin
+        column = 8 * (beat_number % 2) + e;
+        word = data[32*e +: 32];
+        if (slot_known[slot][16*row + column] && word !== slot_data[slot][16*row + column]) begin
+          if (mismatches_shown < 8)
+            fail($sformatf("tag %0d D[%0d][%0d] = %08h, expected %08h", slot_tag[slot], row, column,
+                           word, slot_data[slot][16*row + column]));
+          else
+            failures++;
+          mismatches_shown++;
+        end
+      end
+      if (beat_number == 0) first_beat[slot_tag[slot]] = cycle;
+      beat_number++;
+      if (beat_number == 32) begin
+        beat_number = 0;
+        slot_head = (slot_head + 1) % SLOTS;
+        slot_count--;
+        reads_done++;
+      end
+    endfunction
+
+    function bit traffic_idle(input bit core_running);
+      return op_queue.size() == 0 && beat_queue.size() == 0 && !op_busy && !beat_busy && slot_count == 0 &&
+             mma_unread == 4'd0 && cycle - last_activity >= 150 && core_running;
+    endfunction
+
+    function bit all_sent();
+      return op_queue.size() == 0 && beat_queue.size() == 0 && !op_busy && !beat_busy;
+    endfunction
+
+    // pushing ops and beats
+    function int pick_gap();
+      if (!gaps) return 0;
+      if (rnd() % 8 == 0) return rnd_range(4, 12);
+      return rnd_range(0, 2);
+    endfunction
+
+    function void push_beat_at(input logic [8:0] address, input logic [255:0] data, input int after,
+                               input int not_before, input bit pair);
+      beat_item_t item;
+      item.address = address;
+      item.data = data;
+      item.after = after;
+      item.not_before = not_before;
+      item.gap = pair ? 0 : pick_gap();
+      item.pair = pair;
+      beat_queue.push_back(item);
+      beats_pushed++;
+    endfunction
+
+    function void push_op_at(input logic [63:0] data, input int after, input int not_before, input bit pair);
+      op_item_t item;
+      item.data = data;
+      item.after = after;
+      item.not_before = not_before;
+      item.gap = pair ? 0 : pick_gap();
+      item.pair = pair;
+      op_queue.push_back(item);
+      ops_pushed++;
+    endfunction
+
+    function void push_beat_raw(input logic [8:0] address, input logic [255:0] data, input int after);
+      push_beat_at(address, data, after, 0, 1'b0);
+    endfunction
+
+    function void push_op_raw(input logic [63:0] data, input int after);
+      push_op_at(data, after, 0, 1'b0);
+    endfunction
+
+    // by default an item waits until everything pushed before it on the other port is taken
+    function void push_beat(input logic [8:0] address, input logic [255:0] data);
+      push_beat_raw(address, data, ops_pushed);
+    endfunction
+
+    function void push_op(input logic [63:0] data);
+      push_op_raw(data, beats_pushed);
+    endfunction
+
+    function void push_mma(input int context_index);
+      push_op(op_word(OP_MMA, context_index, 0));
+    endfunction
+
+    function void push_mma_zc(input int context_index);
+      push_op(op_word(OP_MMA_ZC, context_index, 0));
+    endfunction
+
+    function int push_read(input int context_index);
+      int tag;
+      tag = next_tag;
+      next_tag = (next_tag + 1) % 256;
+      push_op(op_word(OP_READ, context_index, tag));
+      return tag;
+    endfunction
+
+    function void push_read_only(input int context_index);
+      void'(push_read(context_index));
+    endfunction
+
+    function logic [255:0] c_beat(input int index);
+      logic [255:0] data;
+      for (int e = 0; e < 8; e++) data[32*e +: 32] = stage_c[index / 2][8 * (index % 2) + e];
+      return data;
+    endfunction
+
+    // A/B beats alternate with C beats, so both write streams run
+    function void push_tile(input int context_index, input bit with_ab, input bit with_c);
+      for (int n = 0; n < 32; n++) begin
+        if (with_ab)
+          push_beat(beat_address(context_index, n < 16 ? KIND_A : KIND_B, n % 16), n < 16 ? stage_a[n] : stage_b[n - 16]);
+        if (with_c)
+          push_beat(beat_address(context_index, KIND_C, n), c_beat(n));
+      end
+    endfunction
+
+    function void push_tile_after(input int context_index, input int after);
+      for (int n = 0; n < 32; n++) begin
+        push_beat_raw(beat_address(context_index, n < 16 ? KIND_A : KIND_B, n % 16),
+                      n < 16 ? stage_a[n] : stage_b[n - 16], after);
+        push_beat_raw(beat_address(context_index, KIND_C, n), c_beat(n), after);
+      end
+    endfunction
+
+    // operand values near one (mix 0), with zeros and subnormals (mix 1) or with specials too (mix 2)
+    function logic [15:0] bf16_value(input int mix);
+      int pick;
+      logic sign;
+      pick = rnd_range(0, 99);
+      sign = rnd() % 2 == 1;
+      if (mix == 0) return {sign, 8'(127 + rnd_range(-6, 6)), 7'(rnd())};
+      if (mix == 2) begin
+        if (pick < 3) return {sign, 8'hff, 7'd0};
+        if (pick < 5) return {sign, 8'hff, 7'(rnd_range(1, 127))};
+        if (pick < 8) return {sign, 8'hfe, 7'(rnd())};
+        if (pick < 11) return {sign, 8'd1, 7'(rnd())};
+      end
+      if (pick < 6) return {sign, 15'd0};
+      if (pick < 12) return {sign, 8'd0, 7'(rnd_range(1, 127))};
+      if (pick < 14) return {sign, 8'(rnd_range(1, 254)), 7'(rnd())};
+      return {sign, 8'(127 + rnd_range(-20, 20)), 7'(rnd())};
+    endfunction
+
+    function logic [31:0] fp32_value(input int mix);
+      int pick;
+      logic sign;
+      pick = rnd_range(0, 99);
+      sign = rnd() % 2 == 1;
+      if (mix == 0) return {sign, 8'(127 + rnd_range(-4, 4)), 23'(rnd())};
+      if (mix == 2) begin
+        if (pick < 3) return {sign, 8'hff, 23'd0};
+        if (pick < 5) return {sign, 8'hff, 23'(rnd_range(1, 8388607))};
+        if (pick < 8) return {sign, 8'hfe, 23'(rnd())};
+        if (pick < 11) return {sign, 8'd1, 23'(rnd())};
+      end
+      if (pick < 6) return {sign, 31'd0};
+      if (pick < 12) return {sign, 8'd0, 23'(rnd_range(1, 8388607))};
+      if (pick < 14) return {sign, 8'(rnd_range(1, 254)), 23'(rnd())};
+      return {sign, 8'(127 + rnd_range(-20, 20)), 23'(rnd())};
+    endfunction
+
+    function void stage_random(input int mix);
+      for (int n = 0; n < 256; n++) begin
+        stage_a[n / 16][16*(n % 16) +: 16] = bf16_value(mix);
+        stage_b[n / 16][16*(n % 16) +: 16] = bf16_value(mix);
+        stage_c[n / 16][n % 16] = fp32_value(mix);
+      end
+    endfunction
+
+    function void stage_zero();
+      for (int n = 0; n < 16; n++) begin
+        stage_a[n] = '0;
+        stage_b[n] = '0;
+        for (int k = 0; k < 16; k++) stage_c[n][k] = 32'd0;
+      end
+    endfunction
+
+    function void load_all(input int mix);
+      for (int x = 0; x < 4; x++) begin
+        stage_random(mix);
+        push_tile(x, 1'b1, 1'b1);
+      end
+    endfunction
+
+    // reference cases of the arithmetic, each a whole element
+    function void add_pair(input logic [15:0] a14, input logic [15:0] a15, input logic [15:0] b14,
+                           input logic [15:0] b15, input logic [31:0] c, input logic [31:0] d);
+      case_row[case_count] = {a15, a14, 224'd0};
+      case_column[case_count] = {b15, b14, 224'd0};
+      case_c[case_count] = c;
+      case_d[case_count] = d;
+      case_count++;
+    endfunction
+
+    function void add_sweep(input int negative, input int positive, input int eps_units);
+      logic [255:0] row, column;
+      for (int k = 0; k < 16; k++) begin
+        row[16*k +: 16] = bf16(2.0 ** -9);
+        column[16*k +: 16] = bf16(2.0 ** -9);
+      end
+      row[16*negative +: 16] = bf16(128.0);
+      column[16*negative +: 16] = bf16(-128.0);
+      row[16*positive +: 16] = bf16(128.0);
+      column[16*positive +: 16] = bf16(128.0);
+      case_row[case_count] = row;
+      case_column[case_count] = column;
+      case_c[case_count] = f32(2.0 ** -18);
+      case_d[case_count] = f32(eps_units * 2.0 ** -18);
+      case_count++;
+    endfunction
+
+    function void build_cases();
+      logic [15:0] one, minus_one, zero, minus_zero;
+      one = bf16(1.0);
+      minus_one = bf16(-1.0);
+      zero = 16'h0000;
+      minus_zero = 16'h8000;
+      case_count = 0;
+      // signed correction
+      add_pair(one, minus_one, one, one, 32'd0, f32(-(2.0 ** -24)));
+      add_pair(one, zero, one, one, f32(-1.0), f32(2.0 ** -23));
+      add_pair(minus_one, zero, one, one, f32(1.0), f32(-(2.0 ** -24)));
+      add_pair(one, zero, one, one, 32'd0, f32(1.0));
+      add_pair(one, minus_zero, one, one, 32'd0, f32(1.0 - 2.0 ** -24));
+      // alignment and rounding
+      add_pair(bf16(1.5), bf16(-1.5), bf16(1.5), bf16(1.5), 32'd0, f32(-(2.0 ** -24)));
+      add_pair(bf16(2.0 ** -12), zero, bf16(2.0 ** -12), zero, f32(1.0), f32(1.0));
+      add_pair(bf16(2.0 ** -12), zero, bf16(2.0 ** -12), zero, f32(1.0 + 2.0 ** -23), f32(1.0 + 2.0 ** -22));
+      add_pair(bf16(2.0 ** -12), bf16(2.0 ** -13), bf16(2.0 ** -12), bf16(2.0 ** -13), f32(1.0),
+               f32(1.0 + 2.0 ** -23));
+      add_pair(bf16(2.0 ** -12), bf16(2.0 ** -13), bf16(2.0 ** -12), bf16(2.0 ** -14), f32(1.0), f32(1.0));
+      // range
+      add_pair(16'h0040, zero, one, zero, 32'd0, 32'd0);
+      add_pair(16'h0040, zero, bf16(2.0 ** 127), zero, 32'd0, 32'd0);
+      add_pair(bf16(2.0 ** -126), zero, bf16(0.5), zero, 32'd0, 32'd0);
+      add_pair(bf16(2.0 ** -126), bf16(2.0 ** -126), bf16(0.5), bf16(0.5), 32'd0, f32(2.0 ** -126));
+      add_pair(bf16(2.0 ** 127), bf16(-(2.0 ** 127)), bf16(2.0), bf16(2.0), 32'd0, f32(-(2.0 ** 104)));
+      // not-a-number
+      add_pair(16'h7fc0, zero, one, zero, 32'd0, 32'hffc00a3d);
+      add_pair(16'h7f80, zero, zero, zero, 32'd0, 32'hffc00000);
+      add_pair(zero, zero, zero, zero, 32'h7f800001, 32'h7fc00001);
+      // underflow before rounding
+      add_pair(bf16(2.0 ** -100), minus_zero, bf16(2.0 ** -51), one, f32(-(2.0 ** -126)), 32'd0);
+      add_pair(bf16(2.0 ** -100), minus_zero, bf16(2.0 ** -52), one, f32(-(2.0 ** -126)), f32(-(2.0 ** -126)));
+      // position sweep
+      add_sweep(0, 1, -242);
+      add_sweep(0, 2, 524);
+      add_sweep(2, 3, -244);
+      add_sweep(0, 4, 522);
+      add_sweep(14, 15, -256);
+    endfunction
+
+    function void check_reference();
+      logic [35:0] result;
+      logic [255:0] row, column;
+      for (int n = 0; n < case_count; n++) begin
+        result = element(case_row[n], case_column[n], case_c[n]);
+        if (result[31:0] !== case_d[n])
+          fail($sformatf("bench dot2 model: reference case %0d gives %08h, expected %08h", n, result[31:0],
+                         case_d[n]));
+      end
+      // identity times B plus one
+      for (int n = 0; n < 256; n++) begin
+        for (int k = 0; k < 16; k++) column[16*k +: 16] = bf16(real'(16 * k + n % 16));
+        row = '0;
+        row[16*(n / 16) +: 16] = bf16(1.0);
+        result = element(row, column, f32(1.0));
+        if (result[31:0] !== f32(real'(n + 1)))
+          fail($sformatf("bench dot2 model: matrix fragment D[%0d][%0d] = %08h", n / 16, n % 16, result[31:0]));
+      end
+    endfunction
+
+    // case first + i sits in row i of A and column i of B, with +0 elsewhere
+    function void stage_cases(input int first);
+      stage_zero();
+      for (int i = 0; i < 16; i++) begin
+        if (first + i < case_count) begin
+          stage_a[i] = case_row[first + i];
+          stage_b[i] = case_column[first + i];
+          stage_c[i][i] = case_c[first + i];
+        end
+      end
+    endfunction
+
+    function void check_case_results(input int context_index, input int first);
+      for (int i = 0; i < 16; i++)
+        if (first + i < case_count && model_cd[context_index][i][i] !== case_d[first + i])
+          fail($sformatf("reference case %0d: model gives %08h, expected %08h", first + i,
+                         model_cd[context_index][i][i], case_d[first + i]));
+    endfunction
+
+    function void stage_fragment();
+      stage_zero();
+      for (int n = 0; n < 256; n++) begin
+        stage_b[n % 16][16*(n / 16) +: 16] = bf16(real'(n));
+        stage_c[n / 16][n % 16] = f32(1.0);
+      end
+      for (int i = 0; i < 16; i++) stage_a[i][16*i +: 16] = bf16(1.0);
+    endfunction
+
+    function void check_fragment(input int context_index);
+      for (int n = 0; n < 256; n++)
+        if (model_cd[context_index][n / 16][n % 16] !== f32(real'(n + 1)))
+          fail($sformatf("matrix fragment: model D[%0d][%0d] is not B + 1", n / 16, n % 16));
+    endfunction
+
+    function void check_segment(input logic [13:0] seen);
+      if (seen[13] !== segment[13] || seen[7:0] !== segment[7:0])
+        fail($sformatf("ring segment read %014b, expected clear and enables of %014b", seen, segment));
+      if (segment_status_known && seen[12:8] !== segment[12:8])
+        fail($sformatf("ring status field %05b, expected %05b (segment %014b)", seen[12:8], segment[12:8], seen));
+    endfunction
+
+  endclass
+
+endpackage
