@@ -1,0 +1,65 @@
+# platform and libraries the tools read
+TOOLS_PLATFORM ?= build/platform/asap7_m7
+TOOLS_LIB_DIR = $(TOOLS_PLATFORM)/lib/NLDM
+TOOLS_SLOW_LIBS = $(sort $(wildcard $(TOOLS_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2* \
+	$(TOOLS_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2* $(TOOLS_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*))
+TOOLS_MACRO_LIBS = $(TOOLS_LIB_DIR)/fakeregfile_128x64.lib
+TOOLS_THREADS ?= 4
+
+# synthesis
+GATESYN = gatesyn
+SYNTH_DIR ?= build/synth
+SYNTH_RTL = $(sort $(wildcard rtl/*.sv))
+
+# the netlist is a product of its own, never an intermediate file that make removes
+.PRECIOUS: $(SYNTH_DIR)/%.v
+
+# $(call synth_run,TOP): synthesis of TOP with constraints/TOP.func.sdc into $(SYNTH_DIR)
+synth_run = $(GATESYN) tools/synth.tcl out=$(SYNTH_DIR) top=$(1) sdc=constraints/$(1).func.sdc \
+	platform=$(TOOLS_PLATFORM) threads=$(TOOLS_THREADS)
+
+# simulation models of every cell flavour in the netlist, for gate-level runs
+$(SYNTH_DIR)/cell_models.v: $(TOOLS_PLATFORM)/config.mk
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) models --lib "$(TOOLS_SLOW_LIBS)" --macro-lib "$(TOOLS_MACRO_LIBS)" -o $@
+
+# place and route: words for the ORFS make command line
+LAYPNR = /usr/local/bin/laypnr
+ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR)
+
+# simulation
+POPPY = poppy
+SIM = $(POPPY) sim
+SIM_SEED ?= 1
+SIM_FLAGS = --threads $(TOOLS_THREADS) --seed $(SIM_SEED)
+SIM_RANDOM_START = --two-state=random:$(SIM_SEED) --two-state-module
+SIM_NETLIST_FLAGS = -nospecify
+VERILATE = $(POPPY) verilate
+
+# equivalence of EQ_NETLIST (the synthesized netlist unless the flow names the placed one) with the RTL
+EQCHECK = eqcheck
+EQ_DIR ?= build/eqcheck
+EQ_NETLIST ?= $(SYNTH_DIR)/sangli_mma.v
+EQ_WALL_S ?= 3600
+EQ_REMOVED_PORTS = scan_out
+
+# The reference is the one that the synthesis run wrote from the RTL it read.
+# The checker refuses paths through symbolic links (build is one) and inputs in
+# its own folder, so it runs in the real folder with its inputs in in/. Where
+# the reference holds x or undriven values, printed from its findings, the job
+# lets those take any value (golden_x: dont_care).
+# $(call eq_run,TOP,NETLIST): equivalence of NETLIST with the RTL of TOP, in $(EQ_DIR)/TOP
+define eq_run
+	rm -rf $(EQ_DIR)/$(1) $@
+	mkdir -p $(EQ_DIR)/$(1)/in
+	tclsh tools/eqcheck/drop_ports.tcl $(SYNTH_DIR)/$(1).ref.v $(EQ_DIR)/$(1)/in/ref.v $(1) $(EQ_REMOVED_PORTS)
+	cp $(SYNTH_DIR)/$(1).ref.v.boxes $(EQ_DIR)/$(1)/in/ref.v.boxes
+	tclsh tools/eqcheck/drop_ports.tcl $(2) $(EQ_DIR)/$(1)/in/net.v $(1) $(EQ_REMOVED_PORTS)
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/$(1)/in/stages
+	golden_x=free; \
+	if grep -E '^(x|z|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/$(1).ref.findings; then golden_x=dont_care; fi; \
+	sed -e 's|@TOP@|$(1)|' -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@THREADS@|$(TOOLS_THREADS)|' \
+		-e "s|@LIBS@|$(foreach lib,$(realpath $(TOOLS_SLOW_LIBS) $(TOOLS_MACRO_LIBS)),'$(lib)',)|; s|,\]|]|" \
+		tools/eqcheck/placed.yaml > $(EQ_DIR)/$(1)/job.yaml
+	cd $$(realpath $(EQ_DIR)/$(1)) && $(EQCHECK) --config job.yaml
+endef
