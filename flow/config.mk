@@ -1,0 +1,50 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME = sangli_mma
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(PROJECT_DIR)/build/platform/asap7_m7
+export WORK_HOME ?= $(PROJECT_DIR)/build/pnr
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/sangli_mma.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/sangli_mma.func.sdc
+export ASAP7_USE_VT ?= RVT LVT SLVT
+
+# The SDC leaves scan_en free under this, so that shift paths are timed and
+# repaired too. SDC_FILE is dropped after synthesis, and the placement checks read the
+# constraints again from CONSTRAINT_FILE.
+export FLOW_SCAN_FREE = 1
+export CONSTRAINT_FILE = $(SDC_FILE)
+
+# register file macro, typical view only, read at both corners
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners: setup at SS, hold at FF
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export NOTCH_PINS_CSV = $(PROJECT_DIR)/doc/notch_pins.csv
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export NUM_CORES = 8
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl

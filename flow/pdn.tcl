@@ -1,0 +1,24 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell grid, M7 straps as the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 6.912 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# V6 cuts need 45 nm of space, and pdngen's default arrays leave 34 nm
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
+
+# register file: M5 straps over each macro join its M4 supply stripes to the M6 straps
+define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 0
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
