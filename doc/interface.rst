@@ -123,7 +123,7 @@ ports are synchronous to the rising edge of ``ring_clk``.
    * - ``scan_out``
      - out
      - 16
-     - Scan chain outputs. Low in functional operation.
+     - Scan chain outputs. Not specified in functional operation.
 
 Handshakes
 ~~~~~~~~~~

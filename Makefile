@@ -1,0 +1,102 @@
+# Sangli-MMA build. Run from the repository root; results go to build/.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP := sangli_mma
+PLATFORM_OUT := build/platform/asap7_m7
+THREADS ?= 8
+
+include tools/flow.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl)) flow/config.mk doc/notch_pins.csv
+SIGNOFF := signoff run signoff/$(TOP).toml
+
+ORFS_RESULTS := build/pnr/results/asap7/$(TOP)/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	$(ORFS_TOOLS) YOSYS_EXE=$$(command -v yosys) NUM_CORES=$(THREADS) \
+	"DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage is redone when its inputs' content changes, not
+# their dates.
+define stamp
+build/stamps/$(1).sha: FORCE
+	@mkdir -p build/stamps
+	@cat $(2) | sha256sum > $$@.$$$$$$$$; if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
+endef
+
+.PHONY: all platform synth place floorplan-check check-tests eqcheck bench function early \
+	test unit model-test ci picture clean FORCE
+FORCE:
+
+all: place
+
+# seven-metal platform, derived from the kit by removal
+$(eval $(call stamp,platform,flow/platform.tcl))
+platform: $(PLATFORM_OUT)/config.mk
+$(PLATFORM_OUT)/config.mk: build/stamps/platform.sha
+	rm -rf $(PLATFORM_OUT)
+	tclsh flow/platform.tcl $(PLATFORM_OUT)
+
+# synthesis at the slow corner
+$(eval $(call stamp,synth,tools/synth.tcl tools/flow.mk $(RTL) $(SDC) flow/platform.tcl))
+synth: build/synth/$(TOP).v
+build/synth/$(TOP).v: build/stamps/synth.sha $(PLATFORM_OUT)/config.mk
+	mkdir -p $(SYNTH_DIR)
+	$(call synth_run,$(TOP)) > build/synth.log 2>&1 || { tail -20 build/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/summary.txt
+
+# floorplan, power grid, scan flops and placement, from a clean flow folder
+# whenever any input changed
+$(eval $(call stamp,place,$(FLOW_SCRIPTS) $(SDC) build/synth/$(TOP).v))
+place: $(ORFS_RESULTS)/3_place.def
+$(ORFS_RESULTS)/3_place.def: build/stamps/place.sha build/synth/$(TOP).v
+	rm -rf build/pnr/results build/pnr/logs build/pnr/reports build/pnr/objects
+	$(ORFS) place 2>&1 | tee build/place.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
+	test -f $@
+
+# own checks of the placed design against the floorplan and scan targets
+floorplan-check: $(ORFS_RESULTS)/3_place.def
+	PLACED_DEF=$< openroad -exit -no_init scripts/check_floorplan.tcl
+
+# the same check is seen to fail on spoiled copies of the placed design
+check-tests: $(ORFS_RESULTS)/3_place.def
+	tclsh tests/checks/run.tcl $< build/checks
+
+# equivalence of the placed netlist with the RTL
+build/pnr/$(TOP)_placed.v: $(ORFS_RESULTS)/3_place.def
+	PLACED_DEF=$< NETLIST=$@ openroad -exit -no_init flow/write_netlist.tcl > build/pnr/write_netlist.log 2>&1
+eqcheck: $(EQ_DIR)/$(TOP).pass
+$(EQ_DIR)/$(TOP).pass: build/pnr/$(TOP)_placed.v build/synth/$(TOP).v
+	$(call eq_run,$(TOP),build/pnr/$(TOP)_placed.v)
+	touch $@
+
+# sign-off: the function group, and the constraints and taps before routing
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+early: $(ORFS_RESULTS)/3_place.def
+	$(SIGNOFF) --early $< --out build/signoff/early
+
+# the model against the reference's cases, and the unit benches
+model-test:
+	python3 -m pytest -q tests
+unit:
+	$(MAKE) --no-print-directory -f tb/unit/lane.mk lane
+
+test: model-test unit
+
+picture: $(ORFS_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< openroad -exit -no_init flow/image.tcl
+
+# what CI runs on every landing
+ci: test function place floorplan-check check-tests eqcheck early
+
+clean:
+	rm -rf build/*

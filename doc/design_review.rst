@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it. A second
+reading of the plan against the requirements added three cases (S1 to S3). The
+table keeps every finding with its fix and the test or run that covers it. A
+finding is marked covered only once that test or run has passed on the design
+as committed. Bench runs are named by their ``+test=`` argument of the
+top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - ``wr_ready`` decoded from ``wr_addr`` in the same cycle leaves a path
+       from input to output of 1250 - 560 - 560 - 38 = 92 ps, which no cell
+       chain meets at SS.
+     - high
+     - A beat queue behind a registered ``wr_ready`` (queue not full), ordering
+       by acceptance, the interlock at the queue head. ``op_ready`` and every
+       result output also come from registers.
+     - Bench run ``ordering`` (a beat to a busy context, then beats and an op
+       on other contexts). Placed slack of the port paths in ``func`` at SS,
+       recorded in runs/.
+     - open
+   * - R2
+     - A ring update mid-tile renumbers lanes while collectors hold the old
+       columns; a gate that follows the live enable stops a lane mid-tile; a
+       zero mask gates every lane and hangs; reset closes the gates before the
+       flip-flops see an edge.
+     - high
+     - The effective mask (enabled lanes, all lanes if zero) is latched when an
+       MMA's prefetch begins and kept until its write-back ends. Lane gates
+       are enabled by the synchronized reset or by the lane's activity. The
+       enable field is ``LANES`` bits.
+     - Bench run ``lanes`` (mid-tile, at a tile boundary, one lane, zero),
+       every element checked against the model.
+     - open
+   * - R3
+     - Status captured through the ring and cleared about 4 ns later loses an
+       event set in between.
+     - high
+     - Capture and clear in the same core cycle, then return the held copy to
+       the ring.
+     - Bench run ``status_window`` (an event in each cycle of a window around
+       an update with clear, each reported exactly once).
+     - open
+   * - R4
+     - A toggle that a reset of one domain returns to 0 is read by the other
+       domain as an update or a clear.
+     - high
+     - The update is a four-phase level handshake and the detectors load their
+       history from the synchronizer after their own reset. The core ignores
+       the ring while the ring's reset is seen and three cycles after.
+     - Bench runs ``core_reset`` and ``ring_reset``, each after odd and even
+       numbers of earlier updates and clears.
+     - open
+   * - R5
+     - After a core reset the lane enables are sampled unsynchronized, and an
+       MMA taken at once keeps a mixed mask.
+     - high
+     - The core requests the enables after its reset and MMAs wait for the
+       capture. The enables are held data qualified by a synchronizer.
+     - Bench run ``core_reset`` (an MMA in the first cycle after the reset,
+       mask other than all lanes). The crossings check in ``func``.
+     - open
+   * - R6
+     - A READ that waits for its MMA at the head of one in-order queue blocks
+       the next MMA, giving 285 to 320 cycles a tile.
+     - medium
+     - Separate in-order issue of MMAs and READs. The engine holds a next MMA
+       whose collectors fill during the current one's last groups.
+     - Bench run ``workload`` in the order MMA(t), READ(t), MMA(t+1),
+       READ(t+1), ``FIGURE tile_cycles`` at most 264.
+     - open
+   * - R7
+     - A ring shift in the two or three edges after ``ring_rst_n`` rises is
+       dropped and the ring lands off by one.
+     - medium
+     - Interface rule: no shift or update from the fall of ``ring_rst_n`` until
+       the fourth edge after its rise.
+     - Bench run ``ring_reset`` (a shift and an update on the first allowed
+       edge).
+     - open
+   * - R8
+     - A synchronous reset on every flip-flop adds a gate to each of about
+       10,800 D pins and a net of that fanout.
+     - medium
+     - Only control and valid state takes the reset.
+     - Cell and flip-flop counts at the first synthesis (README). The
+       four-state simulation after reset.
+     - open
+   * - R9
+     - The column schedule keeps every lane busy only where ``LANES`` divides
+       16: 1.55 products per lane-cycle at 10 lanes and 1.78 at 6.
+     - medium
+     - A lane count other than 8 only with a schedule costed first.
+     - Cell count at the first synthesis and the lane count chosen (README),
+       the ``workload`` figure.
+     - open
+   * - R10
+     - The ring segment was given as 16 bits while its fields add to 14, so a
+       chain of segments lands two bits off per segment.
+     - medium
+     - ``LANES`` + 6 bits with a bit table in the interface.
+     - Bench run ``ring_frame`` (a frame two segments long).
+     - open
+   * - R11
+     - The locked ``cells`` of 100,000 read as the planned size gives a
+       synthesis bar of 150,000.
+     - high as reported
+     - None. The locked figure is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by half. The size target of
+       about 50,000 placed instances is held by the project's own count.
+     - Cell count at the first synthesis and after placement (README).
+     - open
+   * - S1
+     - The core's mask request was a toggle. After a core reset of four
+       ``clk`` cycles the toggle returns to 0 and is flipped back to 1 about
+       6 ns later, and the ring, sampling every 10 ns, sees no edge, so every
+       later MMA waits forever. A request sent while the ring is still in
+       reset, or a ring reset between request and answer, is lost the same way.
+     - high
+     - The request is a level, set by the core reset and cleared only by the
+       capture of the enables. While the ring sees it, the ring answers on a
+       toggle of its own every 8 ``ring_clk`` cycles, longer than the round
+       trip.
+     - Bench run ``core_reset`` (a reset of four ``clk`` cycles after an
+       earlier capture, then MMAs).
+     - open
+   * - S2
+     - A core reset alone while the master shifts makes the ring answer the
+       mask request as an update: the core copies status and acknowledges, and
+       the ring loads five status bits into data in transit. An acknowledge
+       toggle that the core reset returns to 0 does the same.
+     - high
+     - The mask answer carries enables only, with no status copy, clear or
+       acknowledge. Status is loaded only for an outstanding ``ring_update``,
+       and the load is cancelled when ``ring_shift`` rises. The acknowledge is
+       a level, so a core reset can only withdraw it.
+     - Bench run ``core_reset`` (a core reset during a ring shift, frame
+       checked).
+     - open
+   * - S3
+     - With the whole M7 straps as supply pins, an IR run holds each strap at
+       the supply along its length and counts no M7 drop, although the chip
+       grid can join the straps only where they cross the outline. Current for
+       the macros at the inner corner travels 55 to 65 um along M7.
+     - high
+     - The supply pins are short M7 shapes at the outline edges where the chip
+       grid joins, and only these are the IR sources. The straps are sized for
+       that within the 25% track share.
+     - The sign-off ``ir`` check on the routed design, fed at the pins.
+     - open
