@@ -25,7 +25,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 # hash changes, so a stage is redone when its inputs' content changes, not
 # their dates.
 define stamp
-build/stamps/$(1).sha: FORCE
+build/stamps/$(1).sha: FORCE $(3)
 	@mkdir -p build/stamps
 	@cat $(2) | sha256sum > $$@.$$$$$$$$; if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
@@ -53,7 +53,7 @@ build/synth/$(TOP).v: build/stamps/synth.sha $(PLATFORM_OUT)/config.mk
 
 # floorplan, power grid, scan flops and placement, from a clean flow folder
 # whenever any input changed
-$(eval $(call stamp,place,$(FLOW_SCRIPTS) $(SDC) build/synth/$(TOP).v))
+$(eval $(call stamp,place,$(FLOW_SCRIPTS) $(SDC) build/synth/$(TOP).v,build/synth/$(TOP).v))
 place: $(ORFS_RESULTS)/3_place.def
 $(ORFS_RESULTS)/3_place.def: build/stamps/place.sha build/synth/$(TOP).v
 	rm -rf build/pnr/results build/pnr/logs build/pnr/reports build/pnr/objects
@@ -92,8 +92,14 @@ unit:
 
 test: model-test unit
 
+# layout picture, drawn large and scaled down so that cells show
+IMAGE_LEFS = TECH_LEF=$(PLATFORM_OUT)/lef/asap7_tech_1x_201209.lef \
+	SC_LEF="$(wildcard $(PLATFORM_OUT)/lef/asap7sc7p5t_28_*_1x_220121a.lef)" \
+	ADDITIONAL_LEFS=$(PLATFORM_OUT)/lef/fakeregfile_128x64.lef
 picture: $(ORFS_RESULTS)/3_place.def
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< openroad -exit -no_init flow/image.tcl
+	$(IMAGE_LEFS) IMAGE_DEF=$< IMAGE_FILE=build/placed_2400.png IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/image.tcl > build/picture.log 2>&1
+	convert build/placed_2400.png -resize 800x -colors 64 -strip doc/images/placed.png
 
 # what CI runs on every landing
 ci: test function place floorplan-check check-tests eqcheck early

@@ -1,0 +1,5 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
+01-first-synthesis,f9c9c92,synthesis,+1.3,0,,,,8417.2,56457,"slow corner, layout estimate of the synthesis tool; 14,094 registers; SLVT 2.3%"
+02-lane-regions,before f9c9c92,placement,-73,,,,,,,"lanes fenced into the arms: lane WNS -34 ps without regions, -73 ps with; wire length +11.5%; regions not used"
+03-free-test-mode,before f9c9c92,placement,-3947,-101831,,,,,,"flow SDC left test_mode free; ring registers timed on clk against 5 ns ring budgets; test_mode now held at 0"
+04-trial-placement,b458c97,placement,+52.5,0,,,,12744.7,78516,"flow view (scan_en free), SS, 5% OCV, 38 ps uncertainty; 54.6% of the L; 14,094 scan-input ties and 3,204 taps included"
