@@ -321,6 +321,17 @@ module sangli_mma_tb;
     end
   endtask
 
+  // the read is taken first, so its tag no longer shows the beat of an earlier read
+  task automatic wait_first_beat(input int tag);
+    int start;
+    wait_sent();
+    start = bench.cycle;
+    while (bench.first_beat[tag] < 0) begin
+      @(posedge clk);
+      if (bench.cycle - start > WAIT_LIMIT) give_up("the first beat of a read");
+    end
+  endtask
+
   // every MMA is read back before the block counts as idle, so its end is seen
   task automatic drain();
     int start;
@@ -720,6 +731,43 @@ module sangli_mma_tb;
     set_enables(8'h3c);
     set_enables(8'hff);
     wait_reads();
+    alternate_lanes();
+  endtask
+
+  // Back-to-back MMAs whose lane counts alternate between odd counts and eight. The enables change once
+  // the read before an MMA has begun, because that MMA has started by then and keeps its own enables.
+  task automatic alternate_lanes();
+    logic [7:0] masks [12];
+    int tags [12];
+    int context_index;
+    masks = '{8'h15, 8'hff, 8'hd6, 8'hff, 8'h7f, 8'hff, 8'h08, 8'hff, 8'he0, 8'hff, 8'h5b, 8'hff};
+    drain();
+    bench.result_mode = 0;
+    for (int s = 0; s < 12; s++) begin
+      context_index = s % 3;
+      if (s > 0) wait_first_beat(tags[s - 1]);
+      set_enables(masks[s]);
+      bench.stage_random(0);
+      case (s / 3)
+        0: begin
+          bench.push_tile(context_index, 1'b1, 1'b1);
+          bench.push_mma(context_index);
+        end
+        // onto the D of the last MMA on the context, which ran on other lanes
+        1: begin
+          bench.push_tile(context_index, 1'b1, 1'b0);
+          bench.push_mma(context_index);
+        end
+        2: bench.push_mma(context_index);
+        default: begin
+          bench.push_tile(context_index, 1'b1, 1'b0);
+          bench.push_mma_zc(context_index);
+        end
+      endcase
+      tags[s] = bench.push_read(context_index);
+      if (s % 4 == 3) bench.push_read_only(3);
+    end
+    wait_reads();
   endtask
 
   task automatic test_illegal();
@@ -780,6 +828,16 @@ module sangli_mma_tb;
     end
     base = bench.reads_done;
     wait_read_done(base + 1);
+  endtask
+
+  // a core reset while idle, then two MMAs timed on the enables the core fetched for them
+  task automatic reset_and_time(input int low_cycles, input logic [7:0] enables, input string what);
+    int interval;
+    drain();
+    core_reset(low_cycles, 4'b1111);
+    wait_core_running();
+    measure_pair(0, 1, interval);
+    check_tile_time(what, enables, interval);
   endtask
 
   task automatic test_core_reset();
@@ -850,6 +908,15 @@ module sangli_mma_tb;
       bench.push_mma(x);
       bench.push_read_only(x);
     end
+    // resets in a row with no update between, so the ring answers each fetch from the same enables
+    drain();
+    set_enables(8'h29);
+    reset_and_time(4, 8'h29, "after the first of three core resets");
+    reset_and_time(9, 8'h29, "after the second of three core resets");
+    reset_and_time(5, 8'h29, "after the third of three core resets");
+    set_enables(8'hfd);
+    reset_and_time(6, 8'hfd, "after the first of two core resets");
+    reset_and_time(4, 8'hfd, "after the second of two core resets");
   endtask
 
   task automatic test_ring_reset();
@@ -901,6 +968,35 @@ module sangli_mma_tb;
     for (int x = 0; x < 4; x++) begin
       bench.push_mma(x);
       bench.push_read_only(x);
+    end
+    ring_reset_after_fetches();
+  endtask
+
+  // a ring reset after one and after two answered fetches, with an illegal op waiting in the sticky status
+  task automatic ring_reset_after_fetches();
+    int interval;
+    logic [7:0] masks [2];
+    masks[0] = 8'hb5;
+    masks[1] = 8'h0e;
+    for (int fetches = 1; fetches <= 2; fetches++) begin
+      check_status();
+      set_enables(masks[fetches - 1]);
+      for (int n = 1; n <= fetches; n++)
+        reset_and_time(4 + n, masks[fetches - 1], $sformatf("after core reset %0d of %0d", n, fetches));
+      bench.push_op(op_word(4'h7, 1, 0));
+      drain();
+      ring_reset_assert();
+      ring_reset_release();
+      measure_pair(2, 3, interval);
+      check_tile_time(fetches == 1 ? "after a ring reset that followed one fetch" :
+                                     "after a ring reset that followed two fetches", masks[fetches - 1], interval);
+      if (fetches == 1) begin
+        // the status kept over the ring reset, then the enables applied again
+        check_status();
+      end else begin
+        // the next fetch takes the all-ones enables that the ring reset left
+        reset_and_time(5, 8'hff, "after a core reset that followed a ring reset");
+      end
     end
   endtask
 
@@ -960,6 +1056,33 @@ module sangli_mma_tb;
     ring_command(bench.core_enables, clear);
   endtask
 
+  // Each event raised in one tile by one lane alone, read back with clear after every tile. With all lanes
+  // on, lane p computes columns p and p + 8.
+  task automatic lane_events();
+    int context_index, row, column, k;
+    if (bench.core_enables != 8'hff) set_enables(8'hff);
+    check_status();
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        context_index = (8 * kind + lane) % 4;
+        row = (3 * lane + 5 * kind) % 16;
+        column = lane + 8 * ((lane + kind) % 2);
+        k = (lane + 2 * kind) % 16;
+        bench.stage_event(kind, row, column, k);
+        bench.check_event_spread(kind, row, column);
+        bench.push_tile(context_index, 1'b1, 1'b0);
+        bench.push_mma_zc(context_index);
+        bench.push_read_only(context_index);
+        drain();
+        if (bench.expected_status !== 5'(1 << kind))
+          bench.fail($sformatf("bench: event model gives %05b for event %0d in column %0d", bench.expected_status,
+                               kind, column));
+        ring_command(bench.core_enables, 1'b1);
+        ring_read();
+      end
+    end
+  endtask
+
   task automatic test_ring_frame();
     logic [27:0] seen;
     logic [13:0] first_frame, second_frame;
@@ -995,6 +1118,7 @@ module sangli_mma_tb;
     bench.push_op(op_word(4'h9, 0, 0));
     drain();
     ring_command(bench.core_enables, 1'b1);
+    lane_events();
     // without clear the bits stay
     single_event(bf16(1.0), 16'h7f81, 32'd0, 5'b00010, 1'b0);
     ring_command(bench.core_enables, 1'b0);

@@ -793,6 +793,45 @@ package sangli_mma_tb_pkg;
           fail($sformatf("matrix fragment: model D[%0d][%0d] is not B + 1", n / 16, n % 16));
     endfunction
 
+    // one status event (bit kind) in element (row, column) of an MMA_ZC tile, at position k of the chain.
+    // A NaN operand reaches a whole column of B, so nan_in comes from the 16 elements of that column.
+    function void stage_event(input int kind, input int row, input int column, input int k);
+      stage_zero();
+      case (kind)
+        0: begin
+          stage_a[row][16*k +: 16] = k % 2 == 0 ? 16'hff80 : 16'h7f80;
+          for (int j = 0; j < 16; j++) if (j != column) stage_b[j][16*k +: 16] = bf16(1.0);
+        end
+        1: stage_b[column][16*k +: 16] = k % 2 == 0 ? 16'h7fa1 : 16'hff81;
+        2: begin
+          stage_a[row][16*k +: 16] = bf16(2.0 ** 127);
+          stage_b[column][16*k +: 16] = k % 2 == 0 ? bf16(2.0 ** 127) : bf16(-(2.0 ** 127));
+        end
+        default: begin
+          stage_a[row][16*k +: 16] = bf16(2.0 ** -100);
+          stage_b[column][16*k +: 16] = k % 2 == 0 ? bf16(2.0 ** -30) : bf16(-(2.0 ** -30));
+        end
+      endcase
+    endfunction
+
+    function void check_event_spread(input int kind, input int row, input int column);
+      logic [35:0] result;
+      int hits, stray;
+      hits = 0;
+      stray = 0;
+      for (int n = 0; n < 256; n++) begin
+        result = element(stage_a[n / 16], stage_b[n % 16], 32'd0);
+        if (result[32 + kind]) begin
+          if (n % 16 == column && (kind == 1 || n / 16 == row)) hits++;
+          else stray++;
+        end
+        if ((result[35:32] & ~(4'b0001 << kind)) != 4'd0) stray++;
+      end
+      if (hits != (kind == 1 ? 16 : 1) || stray != 0)
+        fail($sformatf("bench: event %0d staged at D[%0d][%0d] is raised by %0d elements there and %0d elsewhere",
+                       kind, row, column, hits, stray));
+    endfunction
+
     function void check_segment(input logic [13:0] seen);
       if (seen[13] !== segment[13] || seen[7:0] !== segment[7:0])
         fail($sformatf("ring segment read %014b, expected clear and enables of %014b", seen, segment));
