@@ -31,7 +31,7 @@ build/stamps/$(1).sha: FORCE $(3)
 endef
 
 .PHONY: all platform synth place floorplan-check check-tests eqcheck bench function early \
-	test unit model-test ci picture clean FORCE
+	test unit unit-lane model-test ci picture clean FORCE
 FORCE:
 
 all: place
@@ -87,8 +87,23 @@ early: $(ORFS_RESULTS)/3_place.def
 # the model against the reference's cases, and the unit benches
 model-test:
 	python3 -m pytest -q tests
-unit:
+unit: unit-lane unit-ctrl_ring unit-ctrl_flow unit-engine_mma
+unit-lane:
 	$(MAKE) --no-print-directory -f tb/unit/lane.mk lane
+
+# unit benches of the control and engine units, each built from the RTL it needs
+UNIT_ctrl_ring := rtl/mma_sync.sv rtl/mma_reset_sync.sv rtl/mma_clock_mux.sv rtl/mma_ring.sv rtl/mma_status.sv \
+	tb/models/INVx2_ASAP7_75t_R.v tb/models/AO22x2_ASAP7_75t_R.v
+UNIT_ctrl_flow := rtl/mma_sync.sv rtl/mma_reset_sync.sv rtl/mma_op_queue.sv rtl/mma_write_path.sv \
+	rtl/mma_readout.sv rtl/mma_regfile_bank.sv tb/models/fakeregfile_128x64.v
+UNIT_engine_mma := $(RTL) $(wildcard tb/models/*.v)
+unit-%:
+	mkdir -p build/unit/$*
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $*_tb \
+		-Mdir build/unit/$*/obj -o sim tb/unit/$*_tb.sv $(UNIT_$*) > build/unit/$*/build.log 2>&1 \
+		|| { tail -20 build/unit/$*/build.log; exit 1; }
+	timeout 300 build/unit/$*/obj/sim > build/unit/$*/run.log 2>&1 || { tail -20 build/unit/$*/run.log; exit 1; }
+	grep -v '^- ' build/unit/$*/run.log | tail -2
 
 test: model-test unit
 
