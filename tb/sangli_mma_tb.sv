@@ -1084,7 +1084,7 @@ module sangli_mma_tb;
   endtask
 
   task automatic test_ring_frame();
-    logic [27:0] seen;
+    logic [27:0] seen, paused;
     logic [13:0] first_frame, second_frame;
     int interval;
     bench.gaps = 1'b0;
@@ -1168,6 +1168,41 @@ module sangli_mma_tb;
     drain();
     repeat (8) @(negedge ring_clk);
     ring_aligned = $realtime;
+    // a core reset alone while the master shifts: the core fetches the enables
+    // again, and no status may land in the bits in transit
+    bench.push_op(op_word(4'h9, 0, 0));
+    drain();
+    ring_read();
+    first_frame = 14'(bench.rnd()) | 14'h1f00;
+    second_frame = 14'(bench.rnd()) & ~14'h1f00;
+    // the frame stops half way for 12 edges, and the core reset falls at the
+    // pause, so the ring answers the core's request while first_frame waits in
+    // the segment
+    fork
+      begin
+        ring_shift_bits({14'd0, first_frame}, 14, seen);
+        seen[27:14] = seen[13:0];
+        repeat (12) @(negedge ring_clk);
+        ring_aligned = $realtime;
+        ring_shift_bits({14'd0, second_frame}, 14, paused);
+        seen[13:0] = paused[13:0];
+      end
+      begin
+        repeat (110) @(posedge clk);
+        core_reset(4, 4'b1111);
+      end
+    join
+    wait_core_running();
+    bench.check_segment(seen[27:14]);
+    if (seen[13:0] !== first_frame)
+      bench.fail($sformatf("ring: frame shifted across a core reset came out %014b, expected %014b",
+                           seen[13:0], first_frame));
+    bench.segment = second_frame;
+    bench.segment_status_known = 1'b1;
+    ring_read();
+    bench.load_all(0);
+    measure_pair(0, 1, interval);
+    check_tile_time("after a core reset during a shift", bench.core_enables, interval);
   endtask
 
   task automatic push_pair(input logic [8:0] address, input logic [255:0] data, input logic [63:0] op);
