@@ -28,9 +28,10 @@ top-level testbench.
        by acceptance, the interlock at the queue head. ``op_ready`` and every
        result output also come from registers.
      - Bench run ``ordering`` (a beat to a busy context, then beats and an op
-       on other contexts). Placed slack of the port paths in ``func`` at SS,
-       recorded in runs/.
-     - open
+       on other contexts). Slack of the port paths in ``func`` at SS after
+       placement (run 04): ``op_ready`` +339 ps, ``wr_ready`` +444 ps, result
+       outputs +444 ps. Routed slack is not measured yet.
+     - covered at placement
    * - R2
      - A ring update mid-tile renumbers lanes while collectors hold the old
        columns; a gate that follows the live enable stops a lane mid-tile; a
@@ -43,7 +44,7 @@ top-level testbench.
        enable field is ``LANES`` bits.
      - Bench run ``lanes`` (mid-tile, at a tile boundary, one lane, zero),
        every element checked against the model.
-     - open
+     - covered
    * - R3
      - Status captured through the ring and cleared about 4 ns later loses an
        event set in between.
@@ -52,7 +53,7 @@ top-level testbench.
        the ring.
      - Bench run ``status_window`` (an event in each cycle of a window around
        an update with clear, each reported exactly once).
-     - open
+     - covered
    * - R4
      - A toggle that a reset of one domain returns to 0 is read by the other
        domain as an update or a clear.
@@ -62,7 +63,7 @@ top-level testbench.
        the ring while the ring's reset is seen and three cycles after.
      - Bench runs ``core_reset`` and ``ring_reset``, each after odd and even
        numbers of earlier updates and clears.
-     - open
+     - covered
    * - R5
      - After a core reset the lane enables are sampled unsynchronized, and an
        MMA taken at once keeps a mixed mask.
@@ -71,7 +72,7 @@ top-level testbench.
        capture. The enables are held data qualified by a synchronizer.
      - Bench run ``core_reset`` (an MMA in the first cycle after the reset,
        mask other than all lanes). The crossings check in ``func``.
-     - open
+     - bench covered, crossings check not run yet
    * - R6
      - A READ that waits for its MMA at the head of one in-order queue blocks
        the next MMA, giving 285 to 320 cycles a tile.
@@ -79,8 +80,8 @@ top-level testbench.
      - Separate in-order issue of MMAs and READs. The engine holds a next MMA
        whose collectors fill during the current one's last groups.
      - Bench run ``workload`` in the order MMA(t), READ(t), MMA(t+1),
-       READ(t+1), ``FIGURE tile_cycles`` at most 264.
-     - open
+       READ(t+1), ``FIGURE tile_cycles`` at most 264 (264 measured).
+     - covered
    * - R7
      - A ring shift in the two or three edges after ``ring_rst_n`` rises is
        dropped and the ring lands off by one.
@@ -89,30 +90,31 @@ top-level testbench.
        the fourth edge after its rise.
      - Bench run ``ring_reset`` (a shift and an update on the first allowed
        edge).
-     - open
+     - covered
    * - R8
      - A synchronous reset on every flip-flop adds a gate to each of about
        10,800 D pins and a net of that fanout.
      - medium
      - Only control and valid state takes the reset.
-     - Cell and flip-flop counts at the first synthesis (README). The
-       four-state simulation after reset.
-     - open
+     - Cell and flip-flop counts at the first synthesis (run 01: about 1,060
+       of 14,120 flip-flops take the reset). The four-state simulation after
+       reset.
+     - counts covered, four-state simulation not run yet
    * - R9
      - The column schedule keeps every lane busy only where ``LANES`` divides
        16: 1.55 products per lane-cycle at 10 lanes and 1.78 at 6.
      - medium
      - A lane count other than 8 only with a schedule costed first.
-     - Cell count at the first synthesis and the lane count chosen (README),
+     - Cell count at the first synthesis and the lane count chosen (run 01),
        the ``workload`` figure.
-     - open
+     - covered
    * - R10
      - The ring segment was given as 16 bits while its fields add to 14, so a
        chain of segments lands two bits off per segment.
      - medium
      - ``LANES`` + 6 bits with a bit table in the interface.
      - Bench run ``ring_frame`` (a frame two segments long).
-     - open
+     - covered
    * - R11
      - The locked ``cells`` of 100,000 read as the planned size gives a
        synthesis bar of 150,000.
@@ -120,8 +122,9 @@ top-level testbench.
      - None. The locked figure is a ceiling at twice the estimate, because
        synthesis settings alone move the count by half. The size target of
        about 50,000 placed instances is held by the project's own count.
-     - Cell count at the first synthesis and after placement (README).
-     - open
+     - Cell count at the first synthesis and after placement (runs 01 and
+       04).
+     - covered
    * - S1
      - The core's mask request was a toggle. After a core reset of four
        ``clk`` cycles the toggle returns to 0 and is flipped back to 1 about
@@ -134,8 +137,8 @@ top-level testbench.
        toggle of its own every 8 ``ring_clk`` cycles, longer than the round
        trip.
      - Bench run ``core_reset`` (a reset of four ``clk`` cycles after an
-       earlier capture, then MMAs).
-     - open
+       earlier capture, then MMAs, and several resets in a row).
+     - covered
    * - S2
      - A core reset alone while the master shifts makes the ring answer the
        mask request as an update: the core copies status and acknowledges, and
@@ -146,9 +149,10 @@ top-level testbench.
        acknowledge. Status is loaded only for an outstanding ``ring_update``,
        and the load is cancelled when ``ring_shift`` rises. The acknowledge is
        a level, so a core reset can only withdraw it.
-     - Bench run ``core_reset`` (a core reset during a ring shift, frame
-       checked).
-     - open
+     - Bench run ``ring_frame`` (a core reset alone while a frame waits half
+       shifted in the segment, frame checked). The run fails on a design that
+       loads status when it answers the core's request.
+     - covered
    * - S3
      - With the whole M7 straps as supply pins, an IR run holds each strap at
        the supply along its length and counts no M7 drop, although the chip
