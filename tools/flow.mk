@@ -63,3 +63,18 @@ define eq_run
 		tools/eqcheck/placed.yaml > $(EQ_DIR)/$(1)/job.yaml
 	cd $$(realpath $(EQ_DIR)/$(1)) && $(EQCHECK) --config job.yaml
 endef
+
+# the top-level bench in the simulator, four states, every run of design.json
+SIM_BENCH_DIR ?= build/sim_bench
+sim-bench:
+	mkdir -p $(SIM_BENCH_DIR)
+	ls rtl/*.sv tb/models/*.v > $(SIM_BENCH_DIR)/files.f
+	cat tb/bench.f >> $(SIM_BENCH_DIR)/files.f
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(SIM_BENCH_DIR)/runs.txt
+	failed=0; while read -r run; do \
+		log=$(SIM_BENCH_DIR)/$$(echo "$$run" | tr -d '+' | tr ' =' ',_').log; \
+		if timeout 600 $(SIM) -f $(SIM_BENCH_DIR)/files.f --top sangli_mma_tb --timescale 1ns/1ps --seed $(SIM_SEED) \
+			$$run +period_ns=1.25 > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then echo "pass $$run"; \
+		else echo "FAIL $$run"; failed=$$((failed + 1)); fi; \
+	done < $(SIM_BENCH_DIR)/runs.txt; \
+	[ $$failed -eq 0 ]
