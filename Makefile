@@ -30,7 +30,7 @@ build/stamps/$(1).sha: FORCE $(3)
 	@cat $(2) | sha256sum > $$@.$$$$$$$$; if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
-.PHONY: all platform synth place floorplan-check check-tests eqcheck bench function early \
+.PHONY: sim-bench all platform synth place floorplan-check check-tests eqcheck bench function early \
 	test unit unit-lane model-test ci picture clean FORCE
 FORCE:
 
