@@ -569,9 +569,10 @@ W·H = 21,340 µm², H about 120 µm and W about 180 µm. The notch is then abou
 
 The cell estimate is low against the flip-flop count below. About 13,000 scan
 flip-flops of 0.3645 µm² (SDFHx1) take 4,700 µm² by themselves. The outline is
-therefore set from the area of the first synthesized netlist with the same
-rule, W = √(3.66 · (cells + macros)) for cell and macro area in µm², and
-frozen at RTL freeze.
+therefore set from the area of the synthesized netlist with the same rule,
+W = √(3.66 · (cells + macros)) for cell and macro area in µm², with every
+flip-flop counted at the size of the scan flip-flop that replaces it after the
+floorplan. The outline is frozen at RTL freeze.
 
 Pins
 ~~~~
@@ -794,6 +795,17 @@ instance target is about 50,000 as placed with eight lanes, by the project's
 own count. The locked cell limit of 100,000 is a ceiling at twice that
 estimate, since synthesis settings alone move the count by half. At most 32%
 of the cells may be SLVT.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` is 8. The first synthesis at full size (run 01 in ``runs/``) gave
+56,457 cells and 14,094 registers with eight lanes, and each lane with its
+B column registers, crossbar register and clock gate is about 4,000 placed
+instances. Six lanes would come nearer to 50,000 placed instances, but only a
+lane count that divides 16 keeps two products per lane per cycle: six lanes
+take 384 cycles a tile and ten take 288, against the 264 that the
+specification's throughput goal sets for eight.
 
 Measured figures
 ----------------
