@@ -803,9 +803,10 @@ Lane count
 56,457 cells and 14,094 registers with eight lanes, and each lane with its
 B column registers, crossbar register and clock gate is about 4,000 placed
 instances. Six lanes would come nearer to 50,000 placed instances, but only a
-lane count that divides 16 keeps two products per lane per cycle: six lanes
-take 384 cycles a tile and ten take 288, against the 264 that the
-specification's throughput goal sets for eight.
+lane count that divides 16 keeps two products per lane per cycle. Six lanes
+take 384 cycles a tile, against the 264 that the specification's throughput
+goal sets. Ten lanes also take 264 cycles, with 25% more lane hardware at
+1.55 products per lane per cycle, and move the count away from 50,000.
 
 Measured figures
 ----------------
