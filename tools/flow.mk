@@ -27,6 +27,9 @@ $(SYNTH_DIR)/cell_models.v: $(TOOLS_PLATFORM)/config.mk
 LAYPNR = /usr/local/bin/laypnr
 ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR)
 
+# the router's own session, for the hand-off views
+ROUTER = timeout 1800 $(LAYPNR) -threads $(TOOLS_THREADS) -exit
+
 # simulation
 POPPY = poppy
 SIM = $(POPPY) sim
