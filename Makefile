@@ -13,7 +13,7 @@ include tools/flow.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
-FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl)) flow/config.mk doc/notch_pins.csv
+FLOW_SCRIPTS := $(filter-out flow/view_%,$(sort $(wildcard flow/*.tcl))) flow/config.mk doc/notch_pins.csv
 SIGNOFF := signoff run signoff/$(TOP).toml
 
 ORFS_RESULTS := build/pnr/results/asap7/$(TOP)/base
@@ -30,7 +30,7 @@ build/stamps/$(1).sha: FORCE $(3)
 	@cat $(2) | sha256sum > $$@.$$$$$$$$; if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
-.PHONY: sim-bench all platform synth place floorplan-check check-tests eqcheck bench function early \
+.PHONY: route handoff sim-bench all platform synth place floorplan-check check-tests eqcheck bench function early \
 	test unit unit-lane model-test ci picture clean FORCE
 FORCE:
 
@@ -59,6 +59,23 @@ $(ORFS_RESULTS)/3_place.def: build/stamps/place.sha build/synth/$(TOP).v
 	rm -rf build/pnr/results build/pnr/logs build/pnr/reports build/pnr/objects
 	$(ORFS) place 2>&1 | tee build/place.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
 	test -f $@
+
+# clock tree, routing, fill and the GDS
+route: $(ORFS_RESULTS)/6_final.gds
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/3_place.def
+	$(ORFS) finish 2>&1 | tee build/finish.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
+	test -f $@
+
+# hand-off views: GDS, LEF abstract, timing models, netlist, parasitics, SDC, scan chains
+HANDOFF := build/handoff
+VIEWS := VIEW_PLATFORM=$(PLATFORM_OUT) VIEW_RESULTS=$(ORFS_RESULTS) VIEW_OUT=$(HANDOFF) \
+	VIEW_WORK=build/views VIEW_SDC=constraints/$(TOP).func.sdc
+handoff: $(ORFS_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF) build/views
+	for corner in slow fast; do $(VIEWS) VIEW_CORNER=$$corner $(ROUTER) flow/view_parasitics.tcl; done
+	for corner in slow fast; do $(VIEWS) VIEW_CORNER=$$corner $(ROUTER) flow/view_timing.tcl; done
+	for view in sdc lef netlist scan; do $(VIEWS) $(ROUTER) flow/view_$$view.tcl; done
+	klayout -zz -r flow/view_gds.py -rd source=$(ORFS_RESULTS)/6_final.gds -rd target=$(HANDOFF)/$(TOP).gds
 
 # own checks of the placed design against the floorplan and scan targets
 floorplan-check: $(ORFS_RESULTS)/3_place.def

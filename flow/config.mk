@@ -38,6 +38,8 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+export SUPPLY_PIN_LENGTH = 3.0
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -48,3 +50,24 @@ export MAX_ROUTING_LAYER = M7
 export NUM_CORES = 8
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# scan chains, stitched by location after global placement
+export SCAN_CHAINS = 16
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# clock tree, then timing repair against the constraints read again with the tree in place
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired to 10 ps, since the flow times both corners in one session and the parent
+# times the block flat, and either can read a few ps better than sign-off.
+export HOLD_SLACK_MARGIN = 10
+
+# routing, with blockages and capacities set before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
+# The kit has no antenna rules, so there is nothing to repair.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

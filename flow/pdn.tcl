@@ -3,13 +3,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# standard cell grid, M7 straps as the block's supply pins
-define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
+# standard cell grid, with the supply pins added by supply_pins.tcl
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 6.912 -offset 1.0
+
+# The M7 straps carry the current from the block's edges, so they take as many tracks as the
+# budget of a quarter of the M7 tracks allows (0.544 um is the widest M7 wire).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.616 -offset 1.0
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
