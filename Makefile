@@ -30,7 +30,7 @@ build/stamps/$(1).sha: FORCE $(3)
 	@cat $(2) | sha256sum > $$@.$$$$$$$$; if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
-.PHONY: route handoff sim-bench all platform synth place floorplan-check check-tests eqcheck bench function early \
+.PHONY: signoff route handoff sim-bench all platform synth place floorplan-check check-tests eqcheck bench function early \
 	test unit unit-lane model-test ci picture clean FORCE
 FORCE:
 
@@ -100,6 +100,10 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 early: $(ORFS_RESULTS)/3_place.def
 	$(SIGNOFF) --early $< --out build/signoff/early
+
+# the whole sign-off of the routed design, with the hand-off views
+signoff: handoff
+	$(SIGNOFF) -j $(THREADS) --out build/signoff/$(TOP) 2>&1 | tee build/signoff.log
 
 # the model against the reference's cases, and the unit benches
 model-test:

@@ -11,43 +11,43 @@ in :doc:`specification`.
 Hand-off views
 --------------
 
-The views will be built by the Makefile from a clean checkout. None of them
-is built yet, and each is marked as planned until it is.
+``make handoff`` builds the views into ``build/handoff`` from a clean
+checkout. None of them is signed off yet (see the README).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 60 16
+   :widths: 24 76
 
    * - View
      - Contents
-     - Status
-   * - GDS
+   * - ``sangli_mma.gds``
      - The block's layout on M1 to M7, with no shape on M8, M9 or their vias.
-     - planned
-   * - LEF abstract
-     - The L outline, pins and obstructions.
-     - planned
-   * - Liberty
-     - Timing model of the ``func`` mode at the SS and FF corners.
-     - planned
-   * - Netlist
-     - Final Verilog netlist, with scan stitched.
-     - planned
-   * - SPEF
-     - Extracted parasitics for each corner.
-     - planned
-   * - SDC
-     - Constraints for the ``func`` and ``shift`` modes.
-     - planned
-   * - Scan chains
-     - The 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``, with
-       their flip-flops in shift order.
-     - planned
+       The register-file macros are left empty, to be filled from their own
+       GDS.
+   * - ``sangli_mma.lef``
+     - Abstract of the L outline: SIZE is the bounding box, and the
+       obstructions cover the L only, so the notch stays open to the vector
+       register file and its pins.
+   * - ``sangli_mma_ss.lib``, ``sangli_mma_ff.lib``
+     - Timing models of the ``func`` mode at SS and FF, each written in a
+       session with one corner loaded, from constraints without driving
+       cells.
+   * - ``sangli_mma.v``
+     - Final netlist with the scan chains stitched, without taps, fill and
+       decap.
+   * - ``sangli_mma_ss.spef``, ``sangli_mma_ff.spef``
+     - Extracted parasitics. The kit has one set of extraction rules, so the
+       two files hold the same values.
+   * - ``sangli_mma.sdc``
+     - Constraints of the ``func`` mode with the clock tree in place.
+   * - ``sangli_mma.scan``
+     - The 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``, with their
+       flip-flops in shift order. Every scan flip-flop inverts, so each chain
+       inverts when its length is odd.
    * - ``flow/platform.tcl``
      - Stack set-up script. It derives the seven-metal stack from the
        installed ASAP7 kit by removal only, so the kit's DRC and LVS decks
        apply unchanged.
-     - planned
 
 The register-file macro has only a typical Liberty view, derated by 10%, so
 every timing figure of the block that passes through it is an estimate.
@@ -138,12 +138,15 @@ resets, ring and scan ports are on the south edge on M5.
 Supply
 ------
 
-``VDD`` and ``VSS`` are the block's vertical M7 straps, which are its supply
-pins, and the chip grid joins them on M7. The stack has nothing above M7 and
-the block uses every layer inside its outline, so no chip wiring crosses it.
+``VDD`` and ``VSS`` run on vertical M7 straps. The block's supply pins are
+3 um M7 shapes at both ends of each strap, where the straps cross the
+outline: the south edge, the north edge of the west arm and the notch's
+north-facing edge. The chip grid joins the block there and nowhere else,
+because the stack has nothing above M7 and the block uses every layer inside
+its outline, so no chip wiring crosses it.
 
 The block's static IR-drop share is 2.5% of each rail at SS, that is
-15.75 mV of 0.63 V on VDD and on VSS, counted from its M7 pins at the activity
+15.75 mV of 0.63 V on VDD and on VSS, counted from its M7 pin shapes at the activity
 of the sustained workload, with each register-file macro taken as 2.5 mW. The
 drop in the chip grid down to those pins adds to this share and must be
 budgeted at the chip level.

@@ -659,7 +659,7 @@ Power grid
      - Straps.
    * - M7
      - vertical
-     - Straps that are the block's supply pins, where the chip grid joins.
+     - Straps. Their ends at the outline are the block's supply pins.
 
 Nothing is drawn above M7. Straps may take at most 25% of the M6 and of the M7
 tracks inside the outline, and the grid is planned for about 20%. A strap
@@ -673,6 +673,14 @@ Static IR drop may be at most 2.5% of each rail at the SS corner, that is
 sustained workload. Each macro is taken as 2.5 mW (about 4 mA), an estimate
 because the macro has no power data. This budget is the block's share, counted
 from its M7 pins.
+
+The chip grid can join the M7 straps only where they cross the outline,
+because nothing is drawn above M7 and no chip wiring crosses the block. The
+supply pins are therefore short M7 shapes at the two ends of each strap, and
+an IR run takes only these as sources. A run that fed the whole straps would
+hold every strap at the supply along its length and count no M7 drop,
+although current for the macro cluster at the inner corner travels 55 to
+65 µm along M7 from the nearest edge.
 
 Timing budgets
 --------------
