@@ -36,6 +36,9 @@ FORCE:
 
 all: place
 
+# the project's own checks of the routed design
+include tools/checks.mk
+
 # seven-metal platform, derived from the kit by removal
 $(eval $(call stamp,platform,flow/platform.tcl))
 platform: $(PLATFORM_OUT)/config.mk
@@ -104,6 +107,7 @@ early: $(ORFS_RESULTS)/3_place.def
 # the whole sign-off of the routed design, with the hand-off views
 signoff: handoff
 	$(SIGNOFF) -j $(THREADS) --out build/signoff/$(TOP) 2>&1 | tee build/signoff.log
+	$(MAKE) --no-print-directory own-checks fourstate
 
 # the model against the reference's cases, and the unit benches
 model-test:

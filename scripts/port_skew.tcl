@@ -1,0 +1,235 @@
+# DESIGN_DEF=FILE [SPEF=FILE] openroad -exit -no_init scripts/port_skew.tcl
+# Optional: SDC (the func constraints), PLATFORM_DIR, CLOCKS (auto, ideal or propagated),
+# EXTRA_TCL (sourced after the SDC), WORK (build/checks_own/port_skew)
+
+set project [file normalize [file join [file dirname [info script]] ..]]
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+proc cannot_run {message} {
+  puts "port skew: cannot run: $message"
+  puts "port skew: FAIL"
+  exit 2
+}
+
+set def [setting DESIGN_DEF ""]
+set spef [setting SPEF ""]
+set sdc [setting SDC $project/constraints/sangli_mma.func.sdc]
+set platform [setting PLATFORM_DIR $project/build/platform/asap7_m7]
+set clocks [setting CLOCKS auto]
+set extra [setting EXTRA_TCL ""]
+set work [setting WORK $project/build/checks_own/port_skew]
+foreach file [list $def $sdc] {
+  if {$file eq "" || ![file exists $file]} {
+    cannot_run "no file '$file' (DESIGN_DEF, SDC)"
+  }
+}
+if {$spef ne "" && ![file exists $spef]} {
+  cannot_run "no SPEF $spef"
+}
+puts "port skew: $def, constraints [file tail $sdc], corners SS and FF"
+
+# sign-off bar for ASAP7: 5% of the period or 30 ps, whichever is larger
+set share 0.05
+set floor_ps 30.0
+
+# groups of port registers, clocks and resets left out
+set groups {
+  op {op_valid op_data[*] op_ready}
+  wr {wr_valid wr_addr[*] wr_data[*] wr_ready}
+  rd {rd_ready rd_valid rd_data[*] rd_tag[*] rd_index[*]}
+  ring {ring_in ring_shift ring_update ring_out}
+}
+
+# the kit's Liberty and LEF repeat these warnings on every read
+foreach {tool id} {STA 1111 STA 1140 STA 1212 ORD 2056} {
+  suppress_message $tool $id
+}
+
+# libraries and layout
+if {[catch {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeregfile_128x64.lef
+  define_corners ss ff
+  foreach {corner tag} {ss SS ff FF} {
+    set libraries [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${tag}_nldm_*]]
+    foreach library $libraries {
+      read_liberty -corner $corner $library
+    }
+    # the register file has one typical view for both corners
+    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+  }
+  read_def $def
+} message]} {
+  cannot_run $message
+}
+
+# A clock port that still drives its registers directly has no tree: clocks
+# then stay ideal and every insertion delay is zero but for set_clock_latency.
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+set clock_loads [expr {$clock_net eq "NULL" ? 0 : [$clock_net getITermCount]}]
+if {$clocks eq "auto"} {
+  set clocks [expr {$clock_loads > 64 ? "ideal" : "propagated"}]
+}
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
+
+# a routed layout without the flow's SPEF is extracted here
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed && $spef eq ""} {
+  file mkdir $work
+  set spef $work/extracted.spef
+  if {[catch {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+  } message]} {
+    cannot_run "extraction: $message"
+  }
+}
+
+# functional mode, with scan_en held by the SDC
+unset -nocomplain ::env(FLOW_SCAN_FREE)
+if {[catch {
+  if {$spef ne ""} {
+    read_spef $spef
+  }
+  read_sdc $sdc
+  if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+  }
+  if {$extra ne ""} {
+    source $extra
+  }
+} message]} {
+  cannot_run $message
+}
+if {$clocks eq "ideal"} {
+  puts "clocks: IDEAL, no clock tree yet (the clk port's net has $clock_loads loads), so insertion delays are zero but for set_clock_latency"
+} else {
+  puts "clocks: propagated through the tree (the clk port's net has $clock_loads loads)"
+}
+puts "parasitics: [expr {$spef eq "" ? "none" : $spef}]"
+
+# The insertion delay of a register is taken where it captures, as the
+# target clock delay of its setup path. A launch register is reached through
+# its own data pins.
+proc capture_delays {ends registers} {
+  upvar $registers found
+  foreach end $ends {
+    if {[$end is_output_delay] || [$end is_unconstrained]} {
+      continue
+    }
+    set instance [get_full_name [get_cells -of_objects [$end pin]]]
+    dict set found $instance [list [expr {[$end target_clk_delay] * 1e12}] [get_name [$end target_clk]]]
+  }
+}
+
+# {instance {insertion_ps clock}} of the registers that the group's port paths end or start at
+proc port_registers {patterns corner} {
+  set found {}
+  set ports [get_ports $patterns]
+  set inputs [get_ports $ports -filter "direction == input"]
+  set outputs [get_ports $ports -filter "direction == output"]
+  set many [list -corner $corner -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+
+  if {[llength $inputs]} {
+    capture_delays [find_timing_paths -from $inputs {*}$many] found
+  }
+
+  if {[llength $outputs]} {
+    set launch {}
+    set data {}
+    foreach start [get_fanin -to $outputs -startpoints_only -flat] {
+      if {[get_property $start is_port]} {
+        continue
+      }
+      set instance [get_cells -of_objects $start]
+      lappend launch [get_full_name $instance]
+      foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+        if {![get_property $pin is_register_clock]} {
+          lappend data $pin
+        }
+      }
+    }
+    set reached {}
+    if {[llength $data]} {
+      capture_delays [find_timing_paths -to $data {*}$many] reached
+    }
+    foreach instance $launch {
+      dict set found $instance [expr {[dict exists $reached $instance] ? [dict get $reached $instance] : {}}]
+    }
+  }
+  return $found
+}
+
+set failures 0
+set checked 0
+foreach corner {ss ff} {
+  foreach {group patterns} $groups {
+    set registers {}
+    set missing {}
+    dict for {instance entry} [port_registers $patterns $corner] {
+      if {[llength $entry]} {
+        dict set registers $instance $entry
+      } else {
+        lappend missing $instance
+      }
+    }
+    set label "[string toupper $corner] [format %-4s $group]"
+    if {[llength $missing]} {
+      puts "FAIL $label no path into [llength $missing] launch registers, such as [lindex $missing 0]"
+      incr failures
+    }
+    if {![dict size $registers]} {
+      puts "FAIL $label no port register found"
+      incr failures
+      continue
+    }
+
+    # the slowest clock of the group sets the period
+    set names [lsort -unique [lmap {instance entry} $registers { lindex $entry 1 }]]
+    set period 0.0
+    foreach name $names {
+      set period [expr {max($period, [get_property [get_clocks $name] period])}]
+    }
+    set limit [expr {max($share * $period, $floor_ps)}]
+
+    set latencies [lmap {instance entry} $registers { lindex $entry 0 }]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    set outliers {}
+    dict for {instance entry} $registers {
+      set gap [expr {[lindex $entry 0] - $mean}]
+      if {abs($gap) > $limit} {
+        lappend outliers [list $instance [lindex $entry 0] $gap [expr {abs($gap)}]]
+      }
+    }
+    set verdict [expr {[llength $outliers] ? "FAIL" : "PASS"}]
+    puts [format "%s %s %-8s %4d registers  insertion min %.1f mean %.1f max %.1f ps  spread %+.1f/%+.1f ps  limit %.1f ps" \
+      $verdict $label [join $names ,] [dict size $registers] $low $mean $high [expr {$low - $mean}] [expr {$high - $mean}] $limit]
+    foreach outlier [lrange [lsort -real -decreasing -index 3 $outliers] 0 9] {
+      lassign $outlier instance latency gap
+      puts [format "     %s at %.1f ps, %+.1f ps from the mean" $instance $latency $gap]
+    }
+    incr checked
+    if {[llength $outliers]} {
+      incr failures
+    }
+  }
+}
+
+puts "port skew: $checked groups measured, $failures failed: [expr {$failures ? "FAIL" : "PASS"}]"
+exit [expr {$failures ? 1 : 0}]
