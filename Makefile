@@ -98,7 +98,7 @@ $(EQ_DIR)/$(TOP).pass: build/pnr/$(TOP)_placed.v build/synth/$(TOP).v
 
 # sign-off: the function group, and the constraints and taps before routing
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 early: $(ORFS_RESULTS)/3_place.def

@@ -30,8 +30,8 @@ top-level testbench.
      - Bench run ``ordering`` (a beat to a busy context, then beats and an op
        on other contexts). Slack of the port paths in ``func`` at SS after
        placement (run 04): ``op_ready`` +339 ps, ``wr_ready`` +444 ps, result
-       outputs +444 ps. Routed slack is not measured yet.
-     - covered at placement
+       outputs +444 ps. Routed (run 05): +322 ps, +382 ps and +349 ps.
+     - covered
    * - R2
      - A ring update mid-tile renumbers lanes while collectors hold the old
        columns; a gate that follows the live enable stops a lane mid-tile; a
@@ -71,8 +71,10 @@ top-level testbench.
      - The core requests the enables after its reset and MMAs wait for the
        capture. The enables are held data qualified by a synchronizer.
      - Bench run ``core_reset`` (an MMA in the first cycle after the reset,
-       mask other than all lanes). The crossings check in ``func``.
-     - bench covered, crossings check not run yet
+       mask other than all lanes). The crossings check in ``func`` on the
+       final netlist (run 05), with the schemes listed in the sign-off
+       configuration.
+     - covered
    * - R6
      - A READ that waits for its MMA at the head of one in-order queue blocks
        the next MMA, giving 285 to 320 cycles a tile.
@@ -98,8 +100,9 @@ top-level testbench.
      - Only control and valid state takes the reset.
      - Cell and flip-flop counts at the first synthesis (run 01: about 1,060
        of 14,120 flip-flops take the reset). The four-state simulation after
-       reset.
-     - counts covered, four-state simulation not run yet
+       reset, on the RTL and on the final netlist of run 05, with no control
+       output unknown.
+     - covered
    * - R9
      - The column schedule keeps every lane busy only where ``LANES`` divides
        16: 1.55 products per lane-cycle at 10 lanes and 1.78 at 6.
@@ -162,5 +165,6 @@ top-level testbench.
      - The supply pins are short M7 shapes at the outline edges where the chip
        grid joins, and only these are the IR sources. The straps are sized for
        that within the 25% track share.
-     - The sign-off ``ir`` check on the routed design, fed at the pins.
-     - open
+     - The sign-off ``ir`` check on the routed design, fed at the pin shapes
+       alone (run 05): 9.3% on VDD and 9.4% on VSS against 2.5%.
+     - fix in place, limit not met

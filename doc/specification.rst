@@ -816,6 +816,21 @@ take 384 cycles a tile, against the 264 that the specification's throughput
 goal sets. Ten lanes also take 264 cycles, with 25% more lane hardware at
 1.55 products per lane per cycle, and move the count away from 50,000.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit f9c9c92, the RTL of the first full pass
+(run 05 in ``runs/``), whose sign-off reports called for no RTL change: setup,
+hold, structure, crossings, equivalence, gate-level simulation, coverage and
+mutants all passed. A later RTL change needs a reason from a report, a review
+or a failing test, recorded in ``runs/``.
+
+The outline is frozen with it: a bounding box of 206.928 x 137.700 µm with
+the notch from (123.984, 75.600) µm to the north-east corner, 82.944 x
+62.100 µm, which leaves 23,343.2 µm² for the L at 50% utilization of the
+synthesized cells, counted at their scan flip-flops' size, and the macros
+(run 04).
+
 Measured figures
 ----------------
 

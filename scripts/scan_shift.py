@@ -301,6 +301,10 @@ def check(options):
         problems.append(f"chains hold {total} flops and the netlist {len(scan_flops)}")
     lengths = [chain["length"] for chain in chains]
     print(f"description: lengths {min(lengths)} to {max(lengths)}, {total} flops in all")
+    if len(chains) != CHAINS:
+        problems.append(f"{len(chains)} chains, {CHAINS} expected")
+    if max(lengths) > 1.1 * min(lengths):
+        problems.append(f"chain lengths {min(lengths)} to {max(lengths)} lie more than 10% apart")
 
     # models: Liberty functions for the cells, the bench's own for the clock gate and macro
     cells = cell_models(options.platform, work)

@@ -1,10 +1,16 @@
 include = "signoff/sangli_mma.limits.toml"
 design = "design.json"
 
+# the layout stage that is judged; 3_place for an early look
+[vars]
+stage = "6_final"
+results = "build/pnr/results/asap7/sangli_mma/base"
+netlist = "build/synth/sangli_mma.v"
+
 [files]
-synth = "build/synth/sangli_mma.v"
-def = "build/pnr/results/asap7/sangli_mma/base/6_final.def"
-gds = "build/pnr/results/asap7/sangli_mma/base/6_final.gds"
+synth = "$netlist"
+def = "$results/$stage.def"
+gds = "$results/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -18,3 +24,35 @@ sdc = ["constraints/sangli_mma.shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "the reset pins are asynchronous and feed only the two-flop reset synchronizers of their domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.upd_req", "u_ring.mask_ans", "u_ring_reset.stage2", "u_status.upd_ack", "u_status.mask_req"]
+reason = "levels of the ring handshakes (update request and acknowledge, mask request and answer) and the ring's reset, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.en_reg", "u_ring.clear_hold", "u_status.held_status"]
+reason = "held data: enables and clear bit are stable from the update request (or mask answer) until the core has captured them, the status copy from the acknowledge until the request falls"
+
+# the seven-metal stack that the flow derives from the kit by removal
+[platform]
+lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+gds = ["build/platform/asap7_m7/gds/asap7sc7p5t_28_R_220121a.gds",
+       "build/platform/asap7_m7/gds/asap7sc7p5t_28_L_220121a.gds",
+       "build/platform/asap7_m7/gds/asap7sc7p5t_28_SL_220121a.gds"]

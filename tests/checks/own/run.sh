@@ -83,6 +83,8 @@ case_run scan_shift_good 0 '^16 passed, 0 failed' $scan --netlist "$chained" --c
 case_run scan_shift_swapped_links 1 '^FAIL chain  1 ' $scan --netlist "$folder/swapped_links.v" --chains "$description"
 case_run scan_shift_si_reconnected 1 '^FAIL chain  5 ' $scan --netlist "$folder/si_reconnected.v" --chains "$description"
 case_run scan_shift_no_description 2 'cannot run' $scan --netlist "$chained" --chains "$folder/missing.scan"
+python3 tests/checks/own/unbalance_chains.py "$description" "$folder/unbalanced.scan"
+case_run scan_shift_unbalanced 1 '^FAIL description: chain lengths' $scan --netlist "$chained" --chains "$folder/unbalanced.scan"
 
 # four-state reset: the RTL, the netlist, and the RTL with the ring segment's reset taken out
 mkdir -p "$folder/rtl_no_reset"
