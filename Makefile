@@ -136,10 +136,13 @@ test: model-test unit
 IMAGE_LEFS = TECH_LEF=$(PLATFORM_OUT)/lef/asap7_tech_1x_201209.lef \
 	SC_LEF="$(wildcard $(PLATFORM_OUT)/lef/asap7sc7p5t_28_*_1x_220121a.lef)" \
 	ADDITIONAL_LEFS=$(PLATFORM_OUT)/lef/fakeregfile_128x64.lef
-picture: $(ORFS_RESULTS)/3_place.def
-	$(IMAGE_LEFS) IMAGE_DEF=$< IMAGE_FILE=build/placed_2400.png IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init flow/image.tcl > build/picture.log 2>&1
-	convert build/placed_2400.png -resize 800x -colors 64 -strip doc/images/placed.png
+picture: doc/images/placed.png doc/images/final.png
+doc/images/placed.png: $(ORFS_RESULTS)/3_place.def
+doc/images/final.png: $(ORFS_RESULTS)/6_final.gds
+doc/images/%.png:
+	$(IMAGE_LEFS) IMAGE_DEF=$(ORFS_RESULTS)/$(if $(filter final,$*),6_final,3_place).def IMAGE_FILE=build/$*_2400.png \
+		IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > build/picture_$*.log 2>&1
+	convert build/$*_2400.png -resize 800x -colors 64 -strip $@
 
 # what CI runs on every landing
 ci: test function place floorplan-check check-tests eqcheck early
