@@ -30,7 +30,7 @@ build/stamps/$(1).sha: FORCE $(3)
 	@cat $(2) | sha256sum > $$@.$$$$$$$$; if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
-.PHONY: signoff route handoff sim-bench all platform synth place floorplan-check check-tests eqcheck bench function early \
+.PHONY: signoff route handoff sim-bench all platform synth place floorplan-check check-tests equivalence bench function early \
 	test unit unit-lane model-test ci picture clean FORCE
 FORCE:
 
@@ -91,7 +91,7 @@ check-tests: $(ORFS_RESULTS)/3_place.def
 # equivalence of the placed netlist with the RTL
 build/pnr/$(TOP)_placed.v: $(ORFS_RESULTS)/3_place.def
 	PLACED_DEF=$< NETLIST=$@ openroad -exit -no_init flow/write_netlist.tcl > build/pnr/write_netlist.log 2>&1
-eqcheck: $(EQ_DIR)/$(TOP).pass
+equivalence: $(EQ_DIR)/$(TOP).pass
 $(EQ_DIR)/$(TOP).pass: build/pnr/$(TOP)_placed.v build/synth/$(TOP).v
 	$(call eq_run,$(TOP),build/pnr/$(TOP)_placed.v)
 	touch $@
@@ -145,7 +145,7 @@ doc/images/%.png:
 	convert build/$*_2400.png -resize 800x -colors 64 -strip $@
 
 # what CI runs on every landing
-ci: test function place floorplan-check check-tests eqcheck early
+ci: test function place floorplan-check check-tests equivalence early
 
 clean:
 	rm -rf build/*
