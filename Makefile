@@ -106,8 +106,10 @@ early: $(ORFS_RESULTS)/3_place.def
 
 # the whole sign-off of the routed design, with the hand-off views
 signoff: handoff
-	$(SIGNOFF) -j $(THREADS) --out build/signoff/$(TOP) 2>&1 | tee build/signoff.log
-	$(MAKE) --no-print-directory own-checks fourstate
+	status=0; \
+	$(SIGNOFF) -j $(THREADS) --out build/signoff/$(TOP) 2>&1 | tee build/signoff.log || status=1; \
+	$(MAKE) --no-print-directory own-checks fourstate || status=1; \
+	exit $$status
 
 # the model against the reference's cases, and the unit benches
 model-test:

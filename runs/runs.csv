@@ -4,3 +4,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 03-free-test-mode,before f9c9c92,placement,-3947,-101831,,,,,,"flow SDC left test_mode free; ring registers timed on clk against 5 ns ring budgets; test_mode now held at 0"
 04-trial-placement,b458c97,placement,+52.5,0,,,,12744.7,78516,"flow view (scan_en free), SS, 5% OCV, 38 ps uncertainty; 54.6% of the L; 14,094 scan-input ties and 3,204 taps included"
 05-first-full-pass,c18e26f,signoff,+72.5,0,+7.4,0,0,10182,64326,"whole sign-off run: 27 checks pass, ir fails (9.3% VDD, 9.4% VSS); 3,204 taps and fill aside; power 75.2 mW"
+06-clean-checkout,a23dea9,signoff,+72.5,0,+7.4,0,0,10182,64326,"make signoff from a clean clone: same figures as run 05; record failed on a partial runs/signoff.csv; ir open"
