@@ -23,8 +23,14 @@ read_liberty $libraries
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 # Flip-flops stay plain D cells that have a scan twin (DFFHQx4 has none).
-# Clock gates are barred from inference but kept where the RTL places them.
-set_dont_use {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set_dont_use {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF*}
+
+# Register enables of 8 bits or more become clock gates, beside the lane gates
+# of the RTL: the power report of the workload put half of the cells' power in
+# flip-flops that hold their value most cycles (collectors, write path,
+# write-back). The test enable of these gates is tied low here and moved onto
+# scan_en after the floorplan.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef [glob $platform/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef]
