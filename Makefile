@@ -36,8 +36,10 @@ FORCE:
 
 all: place
 
-# the project's own checks of the routed design
+# the project's own checks of the routed design and of the views
 include tools/checks.mk
+include scripts/views.mk
+include scripts/timing_model.mk
 
 # seven-metal platform, derived from the kit by removal
 $(eval $(call stamp,platform,flow/platform.tcl))
@@ -76,7 +78,9 @@ VIEWS := VIEW_PLATFORM=$(PLATFORM_OUT) VIEW_RESULTS=$(ORFS_RESULTS) VIEW_OUT=$(H
 handoff: $(ORFS_RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF) build/views
 	for corner in slow fast; do $(VIEWS) VIEW_CORNER=$$corner $(ROUTER) flow/view_parasitics.tcl; done
-	for corner in slow fast; do $(VIEWS) VIEW_CORNER=$$corner $(ROUTER) flow/view_timing.tcl; done
+	for mode in func shift; do for corner in slow fast; do \
+		$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(ROUTER) flow/view_timing.tcl; \
+	done; done
 	for view in sdc lef netlist scan; do $(VIEWS) $(ROUTER) flow/view_$$view.tcl; done
 	klayout -zz -r flow/view_gds.py -rd source=$(ORFS_RESULTS)/6_final.gds -rd target=$(HANDOFF)/$(TOP).gds
 
@@ -108,7 +112,7 @@ early: $(ORFS_RESULTS)/3_place.def
 signoff: handoff
 	status=0; \
 	$(SIGNOFF) -j $(THREADS) --out build/signoff/$(TOP) 2>&1 | tee build/signoff.log || status=1; \
-	$(MAKE) --no-print-directory own-checks fourstate || status=1; \
+	$(MAKE) --no-print-directory own-checks fourstate timing-model-check || status=1; \
 	exit $$status
 
 # the model against the reference's cases, and the unit benches

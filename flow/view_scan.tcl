@@ -50,12 +50,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A flop holds the bit on its SI and gives it out inverted on QN, so the polarity of a flop's
+# bit against scan_in counts the QN of every flop before it and every inverter on the way.
 set chains {}
 set seen [dict create]
 set inverters 0
 for {set index 0} {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {incr index} {
-  set inverted 0
+  set polarity 0
   set members {}
+  set polarities {}
   set net [$port getNet]
   while {1} {
     set stops [next_stop $net]
@@ -69,7 +72,7 @@ for {set index 0} {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} 
       break
     }
     lassign [lindex $stops 0] pin inversions
-    set inverted [expr {($inverted + $inversions) % 2}]
+    set polarity [expr {($polarity + $inversions) % 2}]
     incr inverters $inversions
     if {[string match *dbBTerm* $pin]} {
       if {[$pin getName] ne "scan_out\[$index\]"} {
@@ -83,14 +86,18 @@ for {set index 0} {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} 
       break
     }
     dict set seen [$inst getName] $index
-    lappend members [$inst getName]
-    set inverted [expr {1 - $inverted}]
+    lappend members [string map {\\ {}} [$inst getName]]
+    lappend polarities $polarity
+    set polarity [expr {1 - $polarity}]
     set net [[$inst findITerm QN] getNet]
   }
-  lappend chains [list $index $members $inverted]
+  lappend chains [list $index $members $polarities $polarity]
 }
 
 # every scan flop in exactly one chain, lengths within 10% of each other
+if {[llength $chains] == 0} {
+  utl::error FLW 980 "scan view: the block has no scan_in\[0\] port"
+}
 if {[dict size $seen] != $flops} {
   lappend failures "the chains hold [dict size $seen] of $flops scan flops"
 }
@@ -101,26 +108,156 @@ if {$longest > 1.1 * $shortest} {
   lappend failures "chain lengths run from $shortest to $longest"
 }
 
-# Every flop inverts, so flop K from scan_in holds the shifted-in bit inverted K times. That
-# holds only while no inverter lies between two flops of a chain, which is checked here.
-if {$inverters > 0} {
-  lappend failures "$inverters inverters lie on the chains, which the description cannot show"
-}
-set channel [open $::env(VIEW_OUT)/$design.scan w]
-puts $channel "# chain INDEX, its ports, its length and parity (1: scan_out gives the bit inverted), then its flops from scan_in on"
-foreach chain $chains {
-  lassign $chain index members parity
-  puts $channel "chain $index scan_in\[$index\] scan_out\[$index\] length [llength $members] parity $parity"
-  foreach member $members {
-    puts $channel [string map {\\ {}} $member]
-  }
-}
-close $channel
-puts "scan view: [llength $chains] chains of $shortest to $longest flops, [dict size $seen] of $flops scan flops"
+# Timing repair may drive a scan input from an inverted copy of a QN net that it has buffered
+# with inverters. The polarities above count every such inverter, and the shift simulation
+# checks them against the netlist.
+puts "scan view: $inverters inverters lie on the chains, counted in the polarities"
 
+set target $::env(VIEW_OUT)/$design.scan
+file delete $target
 if {[llength $failures] > 0} {
   foreach failure $failures {
     puts "scan view: $failure"
   }
   utl::error FLW 981 "scan view: [llength $failures] failures"
 }
+
+# shift clock from the shift constraints
+set shift_sdc [regsub {\.func\.sdc$} $::env(VIEW_SDC) .shift.sdc]
+if {$shift_sdc eq $::env(VIEW_SDC) || ![file exists $shift_sdc]} {
+  utl::error FLW 982 "scan view: no shift constraints beside $::env(VIEW_SDC)"
+}
+read_sdc $shift_sdc
+set clock [get_clocks clk]
+set period [expr {[$clock period] * 1e9}]
+lassign [$clock waveform] rise fall
+set high [expr {($fall - $rise) * 1e9}]
+
+# The shift constraints give scan_in and scan_out half a period against the rising edge, so a
+# test cycle starts at the falling edge. Inputs change there, and scan_out is strobed before
+# the rising edge, after the previous shift has settled.
+set edge [expr {$period - $high}]
+set strobe [expr {0.4 * $period}]
+proc ns {value} {
+  return "'[format %g $value]ns'"
+}
+
+# ports
+set inputs {}
+set outputs {}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$port getIoType] eq "OUTPUT"} {
+    lappend outputs [$port getName]
+  } else {
+    lappend inputs [$port getName]
+  }
+}
+set inputs [lsort -dictionary $inputs]
+set outputs [lsort -dictionary $outputs]
+proc group {names} {
+  set lines {}
+  for {set first 0} {$first < [llength $names]} {incr first 6} {
+    lappend lines [join [lmap name [lrange $names $first [expr {$first + 5}]] {string cat \" $name \"}] " + "]
+  }
+  return [join $lines " +\n    "]
+}
+set scan_ins [lmap chain $chains {string cat "scan_in\[" [lindex $chain 0] "\]"}]
+set scan_outs [lmap chain $chains {string cat "scan_out\[" [lindex $chain 0] "\]"}]
+set parameters [string repeat # [llength $chains]]
+
+set channel [open $target w]
+puts $channel "STIL 1.0;
+
+Header {
+  Title \"$design scan chains\";
+}
+
+Signals {"
+foreach name $inputs {
+  puts $channel [expr {$name in $scan_ins ? "  \"$name\" In { ScanIn; }" : "  \"$name\" In;"}]
+}
+foreach name $outputs {
+  puts $channel [expr {$name in $scan_outs ? "  \"$name\" Out { ScanOut; }" : "  \"$name\" Out;"}]
+}
+puts $channel "}
+
+SignalGroups {
+  \"_pi\" = '[group $inputs]';
+  \"_po\" = '[group $outputs]';
+  \"_si\" = '[group $scan_ins]' { ScanIn; }
+  \"_so\" = '[group $scan_outs]' { ScanOut; }
+}
+
+ScanStructures {"
+foreach chain $chains {
+  lassign $chain index members polarities polarity
+  puts $channel "  ScanChain \"chain$index\" {
+    ScanLength [llength $members];
+    ScanIn \"scan_in\[$index\]\";
+    ScanOut \"scan_out\[$index\]\";
+    ScanInversion $polarity;
+    ScanEnable \"scan_en\";
+    ScanMasterClock \"clk\";
+    ScanCells"
+  set previous 0
+  foreach member $members cell_polarity $polarities {
+    puts $channel "      [expr {$cell_polarity != $previous ? "! " : ""}]\"$member\""
+    set previous $cell_polarity
+  }
+  puts $channel "      ;\n  }"
+}
+
+# timing and test settings
+puts $channel "}
+
+Timing {
+  WaveformTable \"scan\" {
+    Period [ns $period];
+    Waveforms {
+      \"_pi\" { 01 { '0ns' D/U; } }
+      \"_po\" { LHX { '0ns' X; [ns $strobe] L/H/X; } }
+      \"clk\" { P { '0ns' D; [ns $edge] U; } }
+    }
+  }
+}
+
+Procedures {
+  \"load_unload\" {
+    W \"scan\";
+    C {
+      \"test_mode\" = 1;
+      \"scan_en\" = 1;
+      \"clk\" = 0;
+    }
+    Shift {
+      V { \"_si\" = $parameters; \"_so\" = $parameters; \"clk\" = P; }
+    }
+  }
+  \"capture\" {
+    W \"scan\";
+    C {
+      \"test_mode\" = 1;
+      \"scan_en\" = 0;
+      \"clk\" = 0;
+    }
+    V { \"clk\" = P; }
+  }
+}
+
+MacroDefs {
+  \"test_setup\" {
+    Ann {* test_mode is held at 1 through the whole test: the test clock mux then clocks the ring domain from clk *}
+    W \"scan\";
+    V {
+      \"test_mode\" = 1;
+      \"scan_en\" = 0;
+      \"clk\" = 0;
+    }
+  }
+}"
+close $channel
+puts "scan view: [llength $chains] chains of $shortest to $longest flops, [dict size $seen] of $flops scan flops,\
+  shift on clk at [format %g $period] ns"

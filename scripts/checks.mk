@@ -18,7 +18,7 @@ SCAN_DESCRIPTION ?= build/handoff/sangli_mma.scan
 
 .PHONY: own-checks scan-shift slvt-share gds-layers port-skew own-check-tests
 
-own-checks: scan-shift slvt-share gds-layers port-skew
+own-checks: scan-shift slvt-share gds-layers port-skew lef-check platform-check
 
 scan-shift:
 	timeout 3600 python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_DESCRIPTION) --work $(CHECKS_OWN)/scan_shift
@@ -39,7 +39,9 @@ port-skew:
 # every check above, and the four-state one, shown failing on spoiled inputs
 own-check-tests:
 	CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_GDS=$(CHECK_GDS) \
-		SCAN_DESCRIPTION=$(SCAN_DESCRIPTION) timeout 5400 bash tests/checks/own/run.sh $(CHECKS_OWN)/tests
+		SCAN_DESCRIPTION=$(SCAN_DESCRIPTION) LEF_VIEW=$(LEF_VIEW) LEF_TECH=$(LEF_TECH) \
+		PLATFORM_DERIVED=$(PLATFORM_DERIVED) PLATFORM_KIT=$(PLATFORM_KIT) \
+		timeout 5400 bash tests/checks/own/run.sh $(CHECKS_OWN)/tests
 
 # The platform's cell models exist only for RVT. The other flavours are the
 # same models under their own names, and the clock gate comes with the bench.

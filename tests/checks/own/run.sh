@@ -83,8 +83,17 @@ case_run scan_shift_good 0 '^16 passed, 0 failed' $scan --netlist "$chained" --c
 case_run scan_shift_swapped_links 1 '^FAIL chain  1 ' $scan --netlist "$folder/swapped_links.v" --chains "$description"
 case_run scan_shift_si_reconnected 1 '^FAIL chain  5 ' $scan --netlist "$folder/si_reconnected.v" --chains "$description"
 case_run scan_shift_no_description 2 'cannot run' $scan --netlist "$chained" --chains "$folder/missing.scan"
-python3 tests/checks/own/unbalance_chains.py "$description" "$folder/unbalanced.scan"
+python3 tests/checks/own/spoil_description.py "$description" "$folder" > "$folder/spoil_description.log" 2>&1 ||
+  stop "$folder/spoil_description.log"
 case_run scan_shift_unbalanced 1 '^FAIL description: chain lengths' $scan --netlist "$chained" --chains "$folder/unbalanced.scan"
+case_run scan_shift_swapped_cells 1 '^FAIL chain  4 order: 2 of' $scan --netlist "$chained" --chains "$folder/swapped_cells.scan"
+case_run scan_shift_cell_polarity 1 '^FAIL chain  7 polarity: 1 of' $scan --netlist "$chained" \
+  --chains "$folder/cell_polarity.scan"
+case_run scan_shift_chain_inversion 1 '^FAIL chain  9  scan_in' $scan --netlist "$chained" \
+  --chains "$folder/chain_inversion.scan"
+case_run scan_shift_no_shift_enable 2 'cannot run: .*load_unload does not set scan_en' $scan --netlist "$chained" \
+  --chains "$folder/no_shift_enable.scan"
+case_run scan_shift_shift_enable_low 1 '^0 passed' $scan --netlist "$chained" --chains "$folder/shift_enable_low.scan"
 
 # four-state reset: the RTL, the netlist, and the RTL with the ring segment's reset taken out
 mkdir -p "$folder/rtl_no_reset"
@@ -112,6 +121,34 @@ case_run gds_layers_m8_shape 1 '80/0 .*FAIL above M7' $layers "$folder/gds/m8_sh
 case_run gds_layers_unreadable 2 'cannot be read' $layers "$folder/gds/not_a_layout.gds"
 case_run gds_layers_no_map 2 'layer map .* is missing' $layers "$folder/gds/good.gds" --kit-map "$folder/missing.lyp"
 
+# LEF view against the layout's DEF, and spoiled copies of the view
+lef=${LEF_VIEW:-build/handoff/sangli_mma.lef}
+[ -f "$lef" ] && cp "$lef" "$folder/inputs/" && lef=$folder/inputs/$(basename "$lef")
+python3 tests/checks/own/spoil_lef.py "$lef" "$folder/lef" > "$folder/spoil_lef.log" 2>&1 || stop "$folder/spoil_lef.log"
+lef_check() {
+  LEF_VIEW=$1 DESIGN_DEF=$def TECH_LEF=${LEF_TECH:-} WORK=$folder/lef/work \
+    timeout 600 openroad -exit -no_init scripts/check_lef.tcl
+}
+case_run lef_good 0 '^lef view: PASS' lef_check "$lef"
+case_run lef_obstruction_in_notch 1 '^FAIL .*obstructions off M1 to M7 or outside the L' \
+  lef_check "$folder/lef/obstruction_in_notch.lef"
+case_run lef_notch_pins_swapped 1 '^FAIL write pins out of order: wr_data\[4\]' lef_check "$folder/lef/notch_pins_swapped.lef"
+case_run lef_m8_obstruction 1 '^FAIL shapes on .*M8' lef_check "$folder/lef/m8_obstruction.lef"
+case_run lef_no_obstructions 1 '^FAIL obstructions do not cover the L: M1 has no obstruction' \
+  lef_check "$folder/lef/no_obstructions.lef"
+case_run lef_no_view 2 'cannot run: no file' lef_check "$folder/missing.lef"
+
+# stack set-up against the kit, and spoiled copies of the technology LEF
+platform=${PLATFORM_DERIVED:-build/platform/asap7_m7}
+python3 tests/checks/own/spoil_platform.py "$platform" "$folder/platform" > "$folder/spoil_platform.log" 2>&1 ||
+  stop "$folder/spoil_platform.log"
+stack="python3 scripts/check_platform.py ${PLATFORM_KIT:+--kit $PLATFORM_KIT} --derived"
+case_run platform_good 0 '^platform: PASS' $stack "$platform"
+case_run platform_spacing_changed 1 "^FAIL lef/.*'SPACING 0.019 ; .*' where the kit has 'SPACING 0.018" \
+  $stack "$folder/platform/spacing_changed"
+case_run platform_m6_removed 1 '^FAIL lef/.* names no removed layer: LAYER M6' $stack "$folder/platform/m6_removed"
+case_run platform_missing 2 'cannot run: .* is missing' $stack "$folder/missing_platform"
+
 # Skew at the port registers, and the same with 400 ps of latency on one of
 # them. A routed layout without the flow's SPEF is extracted once.
 skew="timeout 1800 openroad -exit -no_init scripts/port_skew.tcl"
@@ -119,6 +156,32 @@ case_run port_skew_good 0 'port skew: .*PASS' env DESIGN_DEF="$def" SPEF="$spef"
 [ -n "$spef" ] || [ ! -f "$folder/skew/extracted.spef" ] || spef=$folder/skew/extracted.spef
 case_run port_skew_latency 1 '^FAIL SS op ' env DESIGN_DEF="$def" SPEF="$spef" WORK="$folder/skew" \
   EXTRA_TCL=tests/checks/own/port_skew_latency.tcl $skew
+
+# Timing model of func at SS against the block, timed once, and five spoiled
+# views: a setup constraint doubled, an output 100 ps late, a hold constraint
+# 50 ps short, a hold arc left out, and the shift view's library name.
+timing_view=${TIMING_VIEW:-build/handoff/sangli_mma_ss.lib}
+timing_spef=${TIMING_SPEF:-build/handoff/sangli_mma_ss.spef}
+cp "$timing_view" "$timing_spef" "$folder/inputs/" || stop /dev/null
+timing_view=$folder/inputs/$(basename "$timing_view")
+timing_spef=$folder/inputs/$(basename "$timing_spef")
+python3 tests/checks/own/spoil_timing_model.py "$timing_view" "$folder/timing" > "$folder/spoil_timing.log" 2>&1 ||
+  stop "$folder/spoil_timing.log"
+timing="MODEL_CORNER=ss MODEL_SDC=constraints/sangli_mma.func.sdc"
+case_run timing_model_block 0 'block timed' env $timing MODEL_ROLE=block MODEL_NETLIST="$netlist" \
+  MODEL_SPEF="$timing_spef" MODEL_OUT="$folder/timing/block.slack" \
+  timeout 1800 openroad -exit -no_init scripts/check_timing_model.tcl
+model() {
+  env $timing MODEL_ROLE=model MODEL_LIB="$1" MODEL_BLOCK="${2:-$folder/timing/block.slack}" \
+    MODEL_WORK="$folder/timing/top" timeout 600 sta -no_splash -no_init -exit scripts/check_timing_model.tcl
+}
+case_run timing_model_good 0 '^timing model: func SS PASS' model "$timing_view"
+case_run timing_model_setup_doubled 1 '^  op_data\[5\]: setup' model "$folder/timing/setup_doubled.lib"
+case_run timing_model_output_late 1 '^  rd_data\[3\]: setup' model "$folder/timing/output_late.lib"
+case_run timing_model_hold_relaxed 1 '^  wr_data\[7\]: hold' model "$folder/timing/hold_relaxed.lib"
+case_run timing_model_hold_dropped 1 '^  op_valid: hold only in the block' model "$folder/timing/hold_dropped.lib"
+case_run timing_model_renamed 2 'cannot run: .* holds library .sangli_mma_shift_ss.' model "$folder/timing/renamed.lib"
+case_run timing_model_no_block 2 'cannot run: no file' model "$timing_view" "$folder/timing/missing.slack"
 
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -29,7 +29,7 @@ def si_span(text, name):
 def main():
     netlist, description, folder = sys.argv[1:4]
     text = Path(netlist).read_text()
-    chains = sorted(read_description(description), key=lambda chain: chain["in"])
+    chains = sorted(read_description(description)[0], key=lambda chain: chain["in"])
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
 

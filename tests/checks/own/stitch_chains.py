@@ -10,6 +10,8 @@ Nothing here follows the layout, so the result only serves the check's tests.
 import re
 import sys
 
+from stil_chains import ports, write
+
 CHAINS = 16
 
 instance_pattern = re.compile(r"^(\s*)(SDF\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
@@ -65,13 +67,14 @@ def main():
     text = re.sub(r"\nendmodule", "\n" + assigns + "endmodule", text, count=1)
     open(target, "w").write(text)
 
-    with open(description, "w") as channel:
-        channel.write("# chain, scan_in, scan_out, length, parity (inverting or non-inverting), then the flops from scan_in on\n")
-        for index, chain in enumerate(chains):
-            parity = "inverting" if len(chain) % 2 else "non-inverting"
-            channel.write(f"chain {index} scan_in[{index}] scan_out[{index}] {len(chain)} {parity}\n")
-            for match, _ in chain:
-                channel.write(f"  {match.group(3)}\n")
+    # every flop inverts, and nothing else lies between them
+    described = []
+    for index, chain in enumerate(chains):
+        names = [match.group(3).strip().replace("\\", "") for match, _ in chain]
+        described.append({"index": index, "flops": names, "polarities": [number % 2 for number in range(len(names))],
+                          "inversion": len(names) % 2})
+    input_bits, output_bits = ports(text)
+    write(description, input_bits, output_bits, described)
     print(f"stitch_chains: {len(flops)} flops in {CHAINS} chains of {size} to {size + (1 if extra else 0)}")
 
 
