@@ -7,6 +7,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 TOP := sangli_mma
 PLATFORM_OUT := build/platform/asap7_m7
+MACRO_LIB := build/platform/macro/fakeregfile_128x64.lib
 THREADS ?= 8
 
 include tools/flow.mk
@@ -17,9 +18,9 @@ FLOW_SCRIPTS := $(filter-out flow/view_%,$(sort $(wildcard flow/*.tcl))) flow/co
 SIGNOFF := signoff run signoff/$(TOP).toml
 
 ORFS_RESULTS := build/pnr/results/asap7/$(TOP)/base
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	$(ORFS_TOOLS) YOSYS_EXE=$$(command -v yosys) NUM_CORES=$(THREADS) \
-	"DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+	$(ORFS_TOOLS) YOSYS_EXE=$$(command -v yosys) NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(DONT_USE)"
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
 # hash changes, so a stage is redone when its inputs' content changes, not
@@ -43,10 +44,15 @@ include scripts/timing_model.mk
 
 # seven-metal platform, derived from the kit by removal
 $(eval $(call stamp,platform,flow/platform.tcl))
-platform: $(PLATFORM_OUT)/config.mk
+platform: $(PLATFORM_OUT)/config.mk $(MACRO_LIB)
 $(PLATFORM_OUT)/config.mk: build/stamps/platform.sha
 	rm -rf $(PLATFORM_OUT)
 	tclsh flow/platform.tcl $(PLATFORM_OUT)
+
+# register file Liberty for sign-off, without the kit's placeholder power tables
+$(MACRO_LIB): scripts/macro_lib.py
+	mkdir -p $(@D)
+	python3 scripts/macro_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
 
 # synthesis at the slow corner
 $(eval $(call stamp,synth,tools/synth.tcl tools/flow.mk $(RTL) $(SDC) flow/platform.tcl))
@@ -65,10 +71,21 @@ $(ORFS_RESULTS)/3_place.def: build/stamps/place.sha build/synth/$(TOP).v
 	$(ORFS) place 2>&1 | tee build/place.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
 	test -f $@
 
-# clock tree, routing, fill and the GDS
+# clock tree and routing, the hold ECO of the shift mode on the routed database,
+# then fill and the GDS
+ORFS_REPORTS := build/pnr/reports/asap7/$(TOP)/base
+ECO := ECO_PLATFORM=$(PLATFORM_OUT) ECO_RESULTS=$(ORFS_RESULTS) ECO_REPORTS=$(ORFS_REPORTS) \
+	ECO_SDC=constraints/$(TOP).shift.sdc ECO_HOLD_MARGIN=3 DONT_USE_CELLS="$(DONT_USE)"
+# The flow's make redoes every stage from synthesis unless told that the netlist
+# is up to date, and after the ECO only the steps past routing run.
+ORFS_KEEP := -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.sdc
 route: $(ORFS_RESULTS)/6_final.gds
 $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/3_place.def
-	$(ORFS) finish 2>&1 | tee build/finish.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
+	$(ORFS) $(ORFS_KEEP) route 2>&1 | tee build/route.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
+	test -f $(ORFS_RESULTS)/5_route.odb
+	$(ECO) $(ROUTER) flow/eco_hold.tcl > build/eco.log 2>&1 || { tail -20 build/eco.log; exit 1; }
+	grep '^eco:' build/eco.log
+	$(ORFS) do-finish do-gds 2>&1 | tee build/finish.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
 	test -f $@
 
 # hand-off views: GDS, LEF abstract, timing models, netlist, parasitics, SDC, scan chains
@@ -101,17 +118,19 @@ $(EQ_DIR)/$(TOP).pass: build/pnr/$(TOP)_placed.v build/synth/$(TOP).v
 	touch $@
 
 # sign-off: the function group, and the constraints and taps before routing
-function:
+function: $(MACRO_LIB)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
-bench:
+bench: $(MACRO_LIB)
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
-early: $(ORFS_RESULTS)/3_place.def
+early: $(ORFS_RESULTS)/3_place.def $(MACRO_LIB)
 	$(SIGNOFF) --early $< --out build/signoff/early
 
-# the whole sign-off of the routed design, with the hand-off views
-signoff: handoff
+# the whole sign-off of the routed design, with the hand-off views; a release
+# run passes SIGNOFF_FLAGS=--record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
+signoff: handoff $(MACRO_LIB)
 	status=0; \
-	$(SIGNOFF) -j $(THREADS) --out build/signoff/$(TOP) 2>&1 | tee build/signoff.log || status=1; \
+	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) 2>&1 | tee build/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks fourstate timing-model-check || status=1; \
 	exit $$status
 

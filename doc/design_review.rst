@@ -166,5 +166,84 @@ top-level testbench.
        grid joins, and only these are the IR sources. The straps are sized for
        that within the 25% track share.
      - The sign-off ``ir`` check on the routed design, fed at the pin shapes
-       alone (run 05): 9.3% on VDD and 9.4% on VSS against 2.5%.
-     - fix in place, limit not met
+       alone: 9.3% and 9.4% in run 05 with the kit's placeholder macro power,
+       4.3% and 4.4% at 2.5 mW a macro (run 07), 1.38% and 1.41% with the wide
+       M5 straps, the macro rows at the fed edges and the clock gates (run 11).
+     - covered
+
+Floorplan change
+----------------
+
+The move of the macro rows to the fed edges (the specification, section
+"Placement") was read by a reviewer who had no part in it, with only the
+requirements and the plan, who worked the cases below through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - A track within 0.36 µm of a 0.544 µm M7 strap's centre cannot take a
+       minimum wire (half the strap, the wide-metal spacing of 0.072 µm and
+       half the wire). A pair of straps every 5.616 µm, off the track grid,
+       blocks 22 to 24 of 87.75 tracks, more than 25% where the straps run.
+     - medium
+     - M7 straps every 5.76 µm (90 tracks), each centred on a track, block
+       22 tracks a pair, 24.4%. The share counts the tracks that a
+       minimum-width wire cannot use.
+     - Floorplan check in CI: 23.5% of the M7 tracks inside the outline
+       (run 11).
+     - covered
+   * - F2
+     - The CD row's drop rests on the feed at the notch edge, where the
+       east arm's straps end beside the vector register file. Fed from the
+       south edge alone, the row would drop about 41 mV (6.5%) by the
+       specification's estimate.
+     - medium
+     - The integration notes require the chip grid to join the M7 strap ends
+       on the notch's north-facing edge, as on the other edges.
+     - The integration notes, section "Supply". Not covered by a run without
+       those joins.
+     - listed
+   * - F3
+     - The requirements share the IR limit between levels, while the
+       specification gives the block the whole 2.5% counted from its pins.
+     - low
+     - The block's drop is stated beside the limit, so that the chip can
+       budget the rest.
+     - Sign-off ``ir`` check: 1.38% and 1.41% (run 11), about 1.1% left for
+       the chip grid.
+     - listed
+   * - F4
+     - The plan dropped its lane regions, so the estimate's cell power by arm
+       rests on the earlier placement.
+     - low
+     - The lanes are placed without regions, as since run 02, and the
+       estimate is called an estimate. The sign-off figure is the measure.
+     - Sign-off ``ir`` check (run 11).
+     - covered
+   * - F5
+     - Text: the row size with halos (65.4 µm x 37.6 µm), a leftover
+       "cluster" in the register file paths, the sum for G with the new M5
+       straps, the estimate called a bound, and pin edge lengths of the
+       first outline.
+     - low
+     - Corrected in the specification.
+     - Reading of the specification.
+     - covered
+
+Cases that the reviewer worked and that did not fail: the estimate's
+arithmetic, the rows' geometry and halos, the pin sides from R0 and MY, pin
+escape in the 20 µm channels, on the CD row's east side and beside the write
+edge, the wires across the CD row's span, the AB read path (about 430 ps of
+1,212 ps), the collector to the farthest lane, the write-back and write paths
+to the CD row, the port paths, the M6 share (21.5%), hold at the macros and
+the spread of clock sinks. The reviewer did not read layouts, logs or
+sign-off reports, the notch's own power plan, skew figures, FF hold or the
+scan stitching.

@@ -12,3 +12,4 @@ hardened as one block on ASAP7 with seven metal layers at 800 MHz.
    arithmetic
    design_review
    integration
+   scan_chains

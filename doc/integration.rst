@@ -8,49 +8,80 @@ ports lie on the notch's two inner edges, in the register file's bit order.
 Port behaviour is specified in :doc:`interface`, and the floorplan and budgets
 in :doc:`specification`.
 
-Hand-off views
---------------
+Placement
+---------
 
-``make handoff`` builds the views into ``build/handoff`` from a clean
-checkout. None of them is signed off yet (see the README).
+The block is placed as its LEF describes it, in R0, or mirrored as a whole
+(MY, MX or R180), with the vector register file in the notch. The LEF's SIZE
+is the bounding box, because the kit's technology LEF has no overlap layer to
+give the L, and its obstructions cover the L alone on M1 to M7, so the notch
+is free on every layer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
-   * - View
-     - Contents
-   * - ``sangli_mma.gds``
-     - The block's layout on M1 to M7, with no shape on M8, M9 or their vias.
-       The register-file macros are left empty, to be filled from their own
-       GDS.
-   * - ``sangli_mma.lef``
-     - Abstract of the L outline: SIZE is the bounding box, and the
-       obstructions cover the L only, so the notch stays open to the vector
-       register file and its pins.
-   * - ``sangli_mma_ss.lib``, ``sangli_mma_ff.lib``
-     - Timing models of the ``func`` mode at SS and FF, each written in a
-       session with one corner loaded, from constraints without driving
-       cells.
-   * - ``sangli_mma.v``
-     - Final netlist with the scan chains stitched, without taps, fill and
-       decap.
-   * - ``sangli_mma_ss.spef``, ``sangli_mma_ff.spef``
-     - Extracted parasitics. The kit has one set of extraction rules, so the
-       two files hold the same values.
-   * - ``sangli_mma.sdc``
-     - Constraints of the ``func`` mode with the clock tree in place.
-   * - ``sangli_mma.scan``
-     - The 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``, with their
-       flip-flops in shift order. Every scan flip-flop inverts, so each chain
-       inverts when its length is odd.
-   * - ``flow/platform.tcl``
-     - Stack set-up script. It derives the seven-metal stack from the
-       installed ASAP7 kit by removal only, so the kit's DRC and LVS decks
-       apply unchanged.
+   * - Item
+     - Value
+   * - Bounding box
+     - 206.928 µm x 137.700 µm
+   * - L area
+     - 23,343.2 µm²
+   * - Notch
+     - From the inner corner (123.984, 75.600) µm to the north-east corner,
+       82.944 µm x 62.100 µm
+   * - Operand write edge
+     - The notch edge facing east, x = 123.984 µm, 267 pins on M4
+   * - Result edge
+     - The notch edge facing north, y = 75.600 µm, 271 pins on M5
+   * - Op port
+     - West edge, 66 pins on M4
+   * - Clocks, resets, ring, scan
+     - South edge, 42 pins on M5
+   * - Layers
+     - M1 to M7 inside the L; nothing drawn above M7
 
-The register-file macro has only a typical Liberty view, derated by 10%, so
-every timing figure of the block that passes through it is an estimate.
+The notch pins follow the order in :doc:`interface`, section "Pins", from the
+inner corner outward, each on a routing track of its layer, and each ends on
+the notch edge, where the parent's wires reach it. Nothing of the block lies in
+the notch.
+
+Supply
+------
+
+``VDD`` and ``VSS`` run on vertical M7 straps, 0.544 µm wide, a pair every
+5.76 µm. The block's supply pins are 3 µm M7 shapes at both ends of each
+strap, 72 for each net, where the straps cross the outline: the south edge,
+the north edge of the west arm and the notch edge facing north. The chip grid
+must join every one of them, the ones on the notch edge included, and can
+join the block nowhere else, because the stack has nothing above M7 and the
+block uses every layer inside its outline.
+
+The east arm's straps are 75.6 µm long and carry the CD row of register-file
+macros. Fed at their south ends alone, that row would drop about 6.5% by the
+specification's estimate (section "Drop estimate"), so the joins on the notch
+edge are required and not a spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Static IR drop, SS, sustained workload
+     - Value
+     - Source
+   * - Limit for the block, each rail
+     - 2.5%, 15.75 mV
+     - the specification
+   * - Block's drop from its M7 pins, VDD / VSS
+     - 1.38% / 1.41%
+     - sign-off, run 11
+   * - Left for the chip grid down to the pins
+     - about 1.1%
+     - difference
+
+The register-file macros are taken at 2.5 mW each, an estimate, since they
+carry no power data. The block draws 33.2 mW in all at SS on the sustained
+workload (run 11), 20 mW of it in the macros.
 
 Clocks and resets
 -----------------
@@ -130,23 +161,92 @@ reaches an output through logic.
      - 50% of the period
      - ``clk``
 
-The notch pins follow the order in :doc:`interface`, section "Pins", from the
-inner corner outward, on M4 along the edge that faces east and on M5 along the
-edge that faces north. The op port is on the west edge on M4, and the clocks,
-resets, ring and scan ports are on the south edge on M5.
+Scan
+----
 
-Supply
-------
+Every flip-flop is a scan flip-flop on one of 16 chains, each from
+``scan_in[i]`` to ``scan_out[i]``, 14 of 881 and 2 of 880 flip-flops. The
+chains shift on ``clk`` at 100 MHz with ``test_mode`` at 1, which clocks the
+ring domain from ``clk`` through the test clock mux, and ``scan_en`` at 1,
+which also opens every clock gate. Capture takes ``scan_en`` at 0 and
+``test_mode`` still at 1. The chains, their order and each cell's polarity
+are in the STIL view, described in :doc:`scan_chains`. ``test_mode`` and
+``scan_en`` must be 0 in functional operation.
 
-``VDD`` and ``VSS`` run on vertical M7 straps. The block's supply pins are
-3 um M7 shapes at both ends of each strap, where the straps cross the
-outline: the south edge, the north edge of the west arm and the notch's
-north-facing edge. The chip grid joins the block there and nowhere else,
-because the stack has nothing above M7 and the block uses every layer inside
-its outline, so no chip wiring crosses it.
+Hand-off views
+--------------
 
-The block's static IR-drop share is 2.5% of each rail at SS, that is
-15.75 mV of 0.63 V on VDD and on VSS, counted from its M7 pin shapes at the activity
-of the sustained workload, with each register-file macro taken as 2.5 mW. The
-drop in the chip grid down to those pins adds to this share and must be
-budgeted at the chip level.
+``make handoff`` builds the views into ``build/handoff`` from the routed
+database, and ``make signoff`` builds them and runs the checks below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - View
+     - Contents
+     - Own check
+   * - ``sangli_mma.gds``
+     - The block's layout on M1 to M7, its top cell the outline, with no
+       shape on M8, M9 or their vias. The register-file macros are left
+       empty, to be filled from their own GDS.
+     - ``make gds-layers``
+   * - ``sangli_mma.lef``
+     - Abstract of the L (see "Placement"): pins on their edges and layers in
+       the notch's bit order, the supply pins as the M7 strap ends,
+       obstructions on M1 to M7 inside the L only.
+     - ``make lef-check`` reads it back and holds it to the routed design
+   * - ``sangli_mma_ss.lib``, ``sangli_mma_ff.lib``
+     - Timing models of the ``func`` mode at SS and FF.
+     - ``make timing-model-check``
+   * - ``sangli_mma_shift_ss.lib``, ``sangli_mma_shift_ff.lib``
+     - Timing models of the ``shift`` mode, which differ on the ring ports.
+     - ``make timing-model-check``
+   * - ``sangli_mma.v``
+     - Final netlist with the scan chains stitched, without taps, fill and
+       decap.
+     - sign-off's gate-level runs and equivalence
+   * - ``sangli_mma_ss.spef``, ``sangli_mma_ff.spef``
+     - Extracted parasitics. The kit has one set of extraction rules, so the
+       two files hold the same values.
+     -
+   * - ``sangli_mma.sdc``
+     - Constraints of the ``func`` mode with the clock tree in place.
+     - sign-off's constraint checks
+   * - ``sangli_mma.scan``
+     - STIL scan chain description (:doc:`scan_chains`).
+     - ``make scan-shift`` shifts every chain as the file gives it
+   * - ``flow/platform.tcl``
+     - Stack set-up script. It derives the seven-metal stack from the
+       installed ASAP7 kit by removal only, so the kit's DRC and LVS decks
+       apply unchanged.
+     - ``make platform-check`` compares the derived technology LEF and layer
+       files with the kit's
+
+Each timing view is written in a session with one corner loaded, from
+constraints without driving cells, and holds the cell ``sangli_mma``, so the
+parent loads one library for each mode and corner. The parent must time it
+with propagated clocks, since the view's clock-tree arcs are dropped on an
+ideal clock, and with the cell derates of the block's constraints, since the
+view's clock-to-output arcs carry none. ``make timing-model-check`` times a
+small top that holds the block as its view, under the block's port budgets,
+and compares every port's setup and hold slack with the routed block's own
+timing at the same corner. The model may be at most 2 ps more optimistic and
+at most 25 ps more pessimistic than the block. The largest difference seen was
+18 ps pessimistic, on the op and write inputs' hold, where the two timers take
+one AO32 arc 18 ps apart.
+
+The views leave out the paths inside the block, the crossings between ``clk``
+and ``ring_clk``, the bound on the reset pins (a setup arc cannot state it,
+so the model reads those pins about 230 ps optimistic at SS), clock-gating
+checks, the pulse widths of ``ring_clk`` in the shift mode and crosstalk.
+``scan_en`` and ``test_mode`` have no arcs, and the parent must hold them as
+each mode's constraints do. Every figure through a register-file macro rests
+on its typical view derated by 10% and is an estimate.
+
+Open items
+----------
+
+The block is not signed off until a whole sign-off run gives SIGNOFF PASS; the
+README gives the state of the last run. Besides that, the parent must provide
+the supply joins on the notch edge (see "Supply").

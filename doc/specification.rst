@@ -592,24 +592,24 @@ horizontal M4 and vertical M5 at a pitch of 0.048 µm.
      - Tracks a pin
    * - Notch, facing east (operand write)
      - M4
-     - 0.45 H, 54 µm
+     - 0.45 H, 62.1 µm
      - 267
-     - 1,125 tracks, 4.2
+     - 1,294 tracks, 4.8
    * - Notch, facing north (result)
      - M5
-     - 0.4 W, 72 µm
+     - 0.4 W, 82.9 µm
      - 271
-     - 1,500 tracks, 5.5
+     - 1,728 tracks, 6.4
    * - West (op)
      - M4
-     - H, 120 µm
+     - H, 137.7 µm
      - 66
-     - 2,500 tracks, 38
+     - 2,869 tracks, 43
    * - South (clocks, resets, ring, scan)
      - M5
-     - W, 180 µm
+     - W, 206.9 µm
      - 42
-     - 3,750 tracks, 89
+     - 4,311 tracks, 103
 
 The write edge carries ``wr_valid``, ``wr_ready``, 9 address and 256 data
 pins, and the result edge ``rd_valid``, ``rd_ready``, 256 data, 8 tag and 5
@@ -622,28 +622,52 @@ Placement
 ~~~~~~~~~
 
 The macros are kept in R0 or MY, so that their M4 pins face the logic
-horizontally, with 2 µm halos. They form one cluster against the inner corner,
-the AB banks in the north half nearest the operand write edge and the CD banks
-in the south half nearest the result edge. Four macros side by side with
-their halos take about 49 µm x 38 µm, so the cluster of two such rows is about
-49 µm x 75 µm.
+horizontally, with 2 µm halos. They stand in two rows of four, one row of each
+kind, and each row lies near an outline edge where the chip grid feeds the M7
+straps, so that their current has a short way along M7 (see "Power grid"). In
+each row two back-to-back pairs face each other across a 20 µm pin channel,
+the backs of a pair 4 µm apart. A row of four takes 61.4 µm x 33.6 µm, and
+65.4 µm x 37.6 µm with its halos.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Row
+     - Place
+     - Reason
+   * - AB banks
+     - West arm, against the north edge (x 48 to 110 µm, y 99.4 to 133 µm),
+       14 µm from the operand write edge
+     - The write path fills them from the write edge beside them, and the
+       north edge feeds their M7 straps 4.7 µm away.
+   * - CD banks
+     - East arm, under the result edge (x 130 to 192 µm, y 32.4 to 66 µm),
+       6 µm east of the inner corner
+     - The read-out drains them through the result edge above them, and the
+       notch edge feeds their 75.6 µm M7 straps 9.6 µm away.
 
 The write path sits along the operand write edge and the read-out along the
-result edge. The sequencer, collectors, crossbar and write-back fill the elbow
-around the cluster. Lanes 0 to 3 occupy the west arm and lanes 4 to 7 the
-south arm, each as a compact region with its write-back output facing the
-cluster. The op queue sits at the west edge with a registered path to the
-sequencer, and the ring, reset synchronizers and clock entry sit at the south
-edge. About 600 crossbar and gather wires turn the inner corner on M4 to M7.
-A check in CI of these rules on the placed design (utilization, keep-outs,
-pin sides, macro orientation, scan chains and routing layers) is planned.
+result edge. The sequencer, collectors, crossbar and write-back fill the inner
+corner between the two rows, and the lanes spread over the rest of both arms.
+The op queue sits at the west edge with a registered path to the sequencer,
+and the ring, reset synchronizers and clock entry sit at the south edge. The
+A and B operands travel from the AB row to the lanes and collectors across the
+inner corner, and the C and D values between the lanes and the CD row, on M4
+to M7. A check in CI holds the placed design to these rules (utilization,
+keep-outs, pin sides, macro orientation, scan chains and routing layers).
+
+An earlier placement kept both rows as one cluster against the inner corner,
+the AB row above the CD row. The CD row then lay in the middle of the west
+arm's 137.7 µm straps, the farthest point from any feed, and its current
+alone took the static drop to 4.3% (run 07).
 
 Power grid
 ~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 64
+   :widths: 12 14 74
 
    * - Layer
      - Direction
@@ -653,34 +677,123 @@ Power grid
      - Follow-pins on the cell rows.
    * - M5
      - vertical
-     - Straps, and straps over each macro that join its M4 supply stripes.
+     - Straps 0.408 µm wide every 5.4 µm for each net, and over each macro
+       straps 0.408 µm wide every 2.16 µm that join its M4 supply stripes.
    * - M6
      - horizontal
-     - Straps.
+     - Straps 0.288 µm wide every 4.32 µm for each net.
    * - M7
      - vertical
-     - Straps. Their ends at the outline are the block's supply pins.
+     - Straps 0.544 µm wide (the widest in the width table) every 5.76 µm
+       for each net, centred on tracks. Their ends at the outline are the
+       block's supply pins.
 
 Nothing is drawn above M7. Straps may take at most 25% of the M6 and of the M7
-tracks inside the outline, and the grid is planned for about 20%. A strap
-pair blocks its width plus spacing on each side, and the share is the blocked
-tracks of a pair over the pair pitch in tracks. For example, a strap 0.288 µm
-wide blocks about six tracks of 0.064 µm, so a pair every 3.84 µm takes 20% and
-the pair pitch must stay above about 3.1 µm.
+tracks inside the outline. A strap pair blocks its width plus spacing on each
+side, where the spacing to a strap wider than 0.033 µm is 0.072 µm, and a
+track counts as blocked where a minimum-width wire on it would break that
+spacing. A 0.544 µm M7 strap centred on a track blocks 11 tracks, so a pair
+every 5.76 µm (90 tracks) takes 24.4%, and 23.5% of the M7 tracks inside
+the outline, where the straps stop short of the edges. The M6 straps take
+19.6%.
 
 Static IR drop may be at most 2.5% of each rail at the SS corner, that is
 15.75 mV of 0.63 V on VDD and on VSS, at the activity of the testbench's
 sustained workload. Each macro is taken as 2.5 mW (about 4 mA), an estimate
-because the macro has no power data. This budget is the block's share, counted
-from its M7 pins.
+because the macro has no power data. The kit's model of the macro carries
+placeholder power tables (about 1.3 pJ an edge on each clock pin, some 7 mW
+a macro at 800 MHz), so sign-off reads a copy of it without them and adds the
+2.5 mW itself. This budget is the block's share, counted from its M7 pins.
 
 The chip grid can join the M7 straps only where they cross the outline,
 because nothing is drawn above M7 and no chip wiring crosses the block. The
-supply pins are therefore short M7 shapes at the two ends of each strap, and
-an IR run takes only these as sources. A run that fed the whole straps would
-hold every strap at the supply along its length and count no M7 drop,
-although current for the macro cluster at the inner corner travels 55 to
-65 µm along M7 from the nearest edge.
+supply pins are therefore 3 µm M7 shapes at the two ends of each strap, and an
+IR run takes only these as sources. A run that fed the whole straps would
+hold every strap at the supply along its length and count no M7 drop.
+
+Drop estimate
+^^^^^^^^^^^^^
+
+The vertical layers carry the current north and south to the fed edges. For
+one net, the grid's conductance across a unit of width is
+
+   G = Σ s / R□
+
+over the vertical layers, with s the strap width over the strap pitch of that
+net and R□ the sheet resistance. A strap of length L fed at both ends, under a
+uniform current density j, drops j·L²/(8·G) at its middle. A load of I per
+unit of width at a distance a from one end drops I·a·(L − a)/(L·G) at the
+load. Sign-off takes the following sheet resistances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - R□ (Ω)
+     - 0.654
+     - 0.487
+     - 0.463
+     - 0.380
+     - 0.401
+
+The vias add 17.2 Ω a cut on V1 to V3, 11.8 Ω on V4 and V5 and 8.2 Ω on V6.
+The power report of the sustained workload on the layout of run 05 gives the
+current (at 0.63 V) by arm, cells and macros apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arm
+     - Area
+     - Cells
+     - Macros
+     - Density
+     - Strap length
+   * - West (x < 124 µm)
+     - 17,073 µm²
+     - 13.3 mW, 0.78 µW/µm²
+     - 20 mW (8 × 2.5)
+     - 1.95 µW/µm² with the macros spread
+     - 137.7 µm
+   * - East (x > 124 µm)
+     - 6,271 µm²
+     - 6.4 mW, 1.02 µW/µm²
+     - none
+     - 1.02 µW/µm²
+     - 75.6 µm
+
+With M7 at 9.7% of the pitch for each net (0.242 S, 5.616 µm pitch in
+run 05) and the first M5 straps of 0.12 µm (0.048 S), G is 0.290 S. The west arm, with the macros' power
+spread over it, then drops 3.10 µA/µm² · (137.7 µm)² / (8 · 0.290 S) =
+25.3 mV, 4.0%, against 4.3% measured (run 07). The levers go as far as
+follows.
+
+* M7 is at its track share and cannot add conductance, only move.
+* M5 straps of 0.408 µm in place of the 0.12 µm ones give 0.163 S (7.6% of
+  the pitch for each net) in place of 0.048 S, so G rises to 0.405 S and
+  every drop falls by 28%. With M7 on the 5.76 µm pitch G is 0.399 S. M3 is left to the signals,
+  which use it most.
+* The cells alone (1.24 µA/µm²) drop 7.3 mV in the middle of the west arm
+  with G = 0.405 S, 1.2%. The macros' 20 mW spread over the arm drop another
+  11 mV there, so with the macros in the middle the limit stays out of reach
+  (18 mV, 2.9%, by this estimate).
+* A row of four macros (15.9 mA over about 62 µm of width) drops
+  0.256 mA/µm · a·(L − a)/L / G at the row. At a = 21.5 µm from the north
+  edge that is 11.4 mV, and the cells add 3.8 mV there, 15.2 mV in all,
+  just within the limit. In the east arm, at a = 26.4 µm of 75.6 µm, the
+  row drops 10.9 mV and the cells 2.6 mV.
+
+The estimate is no upper bound. It takes each row's current as spread over
+the row's width, while each macro draws its 4 mA under its own 8.36 µm, and
+it leaves the M6 straps out, which spread the current to more M7 straps than
+lie above a macro. The floorplan therefore keeps the macro rows near the fed
+edges (see "Placement"), with the wide M5 straps, and the figure that counts
+is sign-off's: 1.55% on both rails (run 09).
 
 Timing budgets
 --------------
@@ -747,7 +860,7 @@ Register file paths
 
 A read's data leaves the macro 218 ps after ``rclk``, 240 ps after the 10%
 derate (218 × 1.1). That leaves 1,212 − 240 = 972 ps, before OCV and setup,
-for the wire out of the cluster, the 4:1 bank mux and the collector's load
+for the wire out of the macro row, the 4:1 bank mux and the collector's load
 mux into the collector register. Nothing else may sit on this path, so bank
 selects are registered a cycle early.
 
@@ -830,6 +943,12 @@ the notch from (123.984, 75.600) µm to the north-east corner, 82.944 x
 62.100 µm, which leaves 23,343.2 µm² for the L at 50% utilization of the
 synthesized cells, counted at their scan flip-flops' size, and the macros
 (run 04).
+
+The RTL has not changed since. The IR-drop work that followed (runs 07 to 11)
+changed the grid, the macro placement and synthesis, which now turns register
+enables of 8 bits or more into clock gates, and kept the outline: the flow
+takes the frozen width (``OUTLINE_WIDTH``) in place of one computed from the
+netlist, which has 25% fewer cells with the gates.
 
 Measured figures
 ----------------

@@ -28,7 +28,8 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan
+# floorplan; the outline is frozen with the RTL, so its width no longer follows the netlist
+export OUTLINE_WIDTH ?= 206.928
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
@@ -67,6 +68,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing, with blockages and capacities set before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_post.tcl
 
 # The kit has no antenna rules, so there is nothing to repair.
 export SKIP_ANTENNA_REPAIR = 1

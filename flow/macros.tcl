@@ -32,16 +32,20 @@ set master [$db findMaster $macro_master]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 
-# One cluster against the inner corner, AB banks north of it beside the operand write edge and
-# CD banks south of it toward the result edge. The pins are on one long side only. Two
-# back-to-back pairs (R0 then MY) face each other across one channel that takes about 420 pins,
-# and the outer pin sides face the lanes and the write path. The backs of a pair stand 4 um
-# apart, so their halos meet and no short untapped rows are left.
+# The AB banks stand in one row against the north edge of the west arm, beside the operand
+# write edge, and the CD banks in one row in the east arm just under the result edge. Each
+# row is then within about 40 um of an outline edge where the chip grid feeds the M7 straps,
+# and the inner corner between the rows takes the lanes. The pins are on one long side only:
+# two back-to-back pairs (R0 then MY) face each other across one channel, and the outer pin
+# sides face the lanes. The backs of a pair stand 4 um apart, so their halos meet and no
+# short untapped rows are left.
 set halo 2.0
 set back_gap [expr {2 * $halo}]
 set channel 20.0
 set write_strip 14.0
-set row_gap 6.48
+set edge_gap 4.32
+set result_strip 8.64
+set corner_gap 6.0
 
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
@@ -50,17 +54,26 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
+set die [$block getDieArea]
+set height [expr {double([$die yMax]) / $dbu}]
+
 # x on 0.432 um (sites and M5 tracks), y on 2.16 um (rows and M4 tracks, so the pins are on track)
 set x3 [snap_down [expr {$notch_x - $write_strip - $macro_width}] 0.432]
 set x2 [snap_down [expr {$x3 - $back_gap - $macro_width}] 0.432]
 set x1 [snap_down [expr {$x2 - $channel - $macro_width}] 0.432]
 set x0 [snap_down [expr {$x1 - $back_gap - $macro_width}] 0.432]
-set columns [list [list $x0 R0] [list $x1 MY] [list $x2 R0] [list $x3 MY]]
-set row_y(ab) [snap_up [expr {$notch_y + $row_gap / 2}] 2.16]
-set row_y(cd) [snap_down [expr {$notch_y - $row_gap / 2 - $macro_height}] 2.16]
+set columns(ab) [list [list $x0 R0] [list $x1 MY] [list $x2 R0] [list $x3 MY]]
+set row_y(ab) [snap_down [expr {$height - $edge_gap - $macro_height}] 2.16]
+
+set x0 [snap_up [expr {$notch_x + $corner_gap}] 0.432]
+set x1 [snap_up [expr {$x0 + $macro_width + $back_gap}] 0.432]
+set x2 [snap_up [expr {$x1 + $macro_width + $channel}] 0.432]
+set x3 [snap_up [expr {$x2 + $macro_width + $back_gap}] 0.432]
+set columns(cd) [list [list $x0 R0] [list $x1 MY] [list $x2 R0] [list $x3 MY]]
+set row_y(cd) [snap_down [expr {$notch_y - $result_strip - $macro_height}] 2.16]
 
 foreach kind {ab cd} {
-  foreach name $banks($kind) column $columns {
+  foreach name $banks($kind) column $columns($kind) {
     lassign $column x orientation
     place_macro -macro_name $name -location [list $x $row_y($kind)] -orientation $orientation -exact
     set inst [$block findInst $name]

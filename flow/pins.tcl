@@ -23,10 +23,38 @@ proc expand_ports {entries} {
   return $names
 }
 
-# pins along a straight edge, from (x y) in the direction (dx dy), pitch in um
+# first track of the layer at or after a coordinate, in um: y for a horizontal layer, x for a
+# vertical one
+proc next_track {layer_name value} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set target [expr {round($value * $dbu)}]
+  foreach track $tracks {
+    if {$track >= $target} {
+      return [expr {double($track) / $dbu}]
+    }
+  }
+  utl::error FLW 904 "pins: no $layer_name track at or after $value um"
+}
+
+# Pins along a straight edge, from (x y) in the direction (dx dy), pitch in um. The first pin
+# moves onto the next track of its layer, and the pitch is a whole number of tracks, so
+# every pin lies on a track.
 set pin_depth 0.24
 proc place_row {names layer x y dx dy pitch depth} {
   set width 0.024
+  if {$dx == 0} {
+    set y [next_track $layer $y]
+  } else {
+    set x [next_track $layer $x]
+  }
   foreach name $names {
     if {$dx == 0} {
       set size [list $depth $width]

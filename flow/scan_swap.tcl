@@ -62,6 +62,34 @@ dict for {bus pins} $buses {
   }
 }
 
+# Clock gates that synthesis puts in for register enables come with their test enable tied
+# low. Each is moved onto scan_en, so that the registers behind it shift in test.
+set gated 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || $net eq $enable_net} {
+    continue
+  }
+  set driven_by_tie 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      set driven_by_tie 1
+    }
+  }
+  if {!$driven_by_tie} {
+    utl::error FLW 914 "scan swap: clock gate [$inst getName] has its test enable on [$net getName]"
+  }
+  $test_enable disconnect
+  $test_enable connect $enable_net
+  incr gated
+}
+puts "scan swap: $gated clock gates moved onto scan_en"
+
 # no plain flop may remain
 set plain {}
 foreach inst [$block getInsts] {

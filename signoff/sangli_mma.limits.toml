@@ -90,3 +90,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 264
+
+# outline frozen with the RTL: the L's bounding box, 206.928 x 137.700 um, at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28494

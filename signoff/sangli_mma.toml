@@ -20,10 +20,16 @@ sdc = ["constraints/sangli_mma.func.sdc"]
 name = "shift"
 sdc = ["constraints/sangli_mma.shift.sdc"]
 
-# the kit ships a model with other ports, so the project's own stands in
+# the kit ships a model with other ports, so the project's own stands in; its
+# Liberty is the kit's with the placeholder power tables taken out
+# (scripts/macro_lib.py), since the specification takes each macro as 2.5 mW
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+lib = "build/platform/macro/fakeregfile_128x64.lib"
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.5
 
 [[inserted]]
 hold = { scan_en = 0 }
