@@ -6,7 +6,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 05-first-full-pass,c18e26f,signoff,+72.5,0,+7.4,0,0,10182,64326,"whole sign-off run: 27 checks pass, ir fails (9.3% VDD, 9.4% VSS); 3,204 taps and fill aside; power 75.2 mW"
 06-clean-checkout,a23dea9,signoff,+72.5,0,+7.4,0,0,10182,64326,"make signoff from a clean clone: same figures as run 05; record failed on a partial runs/signoff.csv; ir open"
 07-macro-power,c18e26f,signoff ir,,,,,,,,"layout of run 05 with the macros at 2.5 mW each (the kit model's tables taken out): 4.30% VDD, 4.39% VSS"
-08-grid,before 12,signoff ir,+87.9,,,3,0,,,"attempt 1, M5 straps 0.408 um: 3.49% VDD, 3.44% VSS; slack from the flow's report"
-09-floorplan,before 12,signoff ir,+23.9,,+10.1,1,0,,,"attempt 2, macro rows at the fed edges with the grid of 08: 1.55% VDD, 1.55% VSS; slack from the flow's report"
-10-power,before 12,signoff ir,+18.0,,,1,0,,,"attempt 3, clock gates in synthesis (42,319 cells): 1.33% / 1.35% on the floorplan of 09, 3.24% / 3.32% on that of 08"
-11-three-attempts,before 12,signoff,+58.2,0,-1.6,1,0,9205.3,52055,"whole run: IR 1.38% / 1.41%, power 33.2 mW; fails shift hold at FF (ring_in) and M5 spacing at three notch pins"
+08-grid,6fa413d (work before),signoff ir,+87.9,,,3,0,,,"attempt 1, M5 straps 0.408 um: 3.49% VDD, 3.44% VSS; slack from the flow's report"
+09-floorplan,6fa413d (work before),signoff ir,+23.9,,+10.1,1,0,,,"attempt 2, macro rows at the fed edges with the grid of 08: 1.55% VDD, 1.55% VSS; slack from the flow's report"
+10-power,6fa413d (work before),signoff ir,+18.0,,,1,0,,,"attempt 3, clock gates in synthesis (42,319 cells): 1.33% / 1.35% on the floorplan of 09, 3.24% / 3.32% on that of 08"
+11-three-attempts,6fa413d (work before),signoff,+58.2,0,-1.6,1,0,9205.3,52055,"whole run: IR 1.38% / 1.41%, power 33.2 mW; fails shift hold at FF (ring_in) and M5 spacing at three notch pins"
