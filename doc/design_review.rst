@@ -30,7 +30,8 @@ top-level testbench.
      - Bench run ``ordering`` (a beat to a busy context, then beats and an op
        on other contexts). Slack of the port paths in ``func`` at SS after
        placement (run 04): ``op_ready`` +339 ps, ``wr_ready`` +444 ps, result
-       outputs +444 ps. Routed (run 05): +322 ps, +382 ps and +349 ps.
+       outputs +444 ps. Routed (run 05): +322 ps, +382 ps and +349 ps. In
+       run 12 the worst output setup slack at SS is +305 ps.
      - covered
    * - R2
      - A ring update mid-tile renumbers lanes while collectors hold the old
@@ -72,8 +73,8 @@ top-level testbench.
        capture. The enables are held data qualified by a synchronizer.
      - Bench run ``core_reset`` (an MMA in the first cycle after the reset,
        mask other than all lanes). The crossings check in ``func`` on the
-       final netlist (run 05), with the schemes listed in the sign-off
-       configuration.
+       final netlist (runs 05 and 12), with the schemes listed in the
+       sign-off configuration.
      - covered
    * - R6
      - A READ that waits for its MMA at the head of one in-order queue blocks
@@ -100,8 +101,8 @@ top-level testbench.
      - Only control and valid state takes the reset.
      - Cell and flip-flop counts at the first synthesis (run 01: about 1,060
        of 14,120 flip-flops take the reset). The four-state simulation after
-       reset, on the RTL and on the final netlist of run 05, with no control
-       output unknown.
+       reset, on the RTL and on the final netlists of runs 05 and 12, with no
+       control output unknown.
      - covered
    * - R9
      - The column schedule keeps every lane busy only where ``LANES`` divides
@@ -168,7 +169,8 @@ top-level testbench.
      - The sign-off ``ir`` check on the routed design, fed at the pin shapes
        alone: 9.3% and 9.4% in run 05 with the kit's placeholder macro power,
        4.3% and 4.4% at 2.5 mW a macro (run 07), 1.38% and 1.41% with the wide
-       M5 straps, the macro rows at the fed edges and the clock gates (run 11).
+       M5 straps, the macro rows at the fed edges and the clock gates (runs 11
+       and 12).
      - covered
 
 Floorplan change
@@ -198,7 +200,7 @@ requirements and the plan, who worked the cases below through it.
        22 tracks a pair, 24.4%. The share counts the tracks that a
        minimum-width wire cannot use.
      - Floorplan check in CI: 23.5% of the M7 tracks inside the outline
-       (run 11).
+       (runs 11 and 12).
      - covered
    * - F2
      - The CD row's drop rests on the feed at the notch edge, where the
@@ -217,7 +219,7 @@ requirements and the plan, who worked the cases below through it.
      - low
      - The block's drop is stated beside the limit, so that the chip can
        budget the rest.
-     - Sign-off ``ir`` check: 1.38% and 1.41% (run 11), about 1.1% left for
+     - Sign-off ``ir`` check: 1.38% and 1.41% (run 12), about 1.1% left for
        the chip grid.
      - listed
    * - F4
@@ -226,7 +228,7 @@ requirements and the plan, who worked the cases below through it.
      - low
      - The lanes are placed without regions, as since run 02, and the
        estimate is called an estimate. The sign-off figure is the measure.
-     - Sign-off ``ir`` check (run 11).
+     - Sign-off ``ir`` check (run 12).
      - covered
    * - F5
      - Text: the row size with halos (65.4 µm x 37.6 µm), a leftover

@@ -13,3 +13,4 @@ hardened as one block on ASAP7 with seven metal layers at 800 MHz.
    design_review
    integration
    scan_chains
+   release

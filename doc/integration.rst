@@ -74,14 +74,14 @@ edge are required and not a spare.
      - the specification
    * - Block's drop from its M7 pins, VDD / VSS
      - 1.38% / 1.41%
-     - sign-off, run 11
+     - sign-off, run 12
    * - Left for the chip grid down to the pins
      - about 1.1%
      - difference
 
 The register-file macros are taken at 2.5 mW each, an estimate, since they
 carry no power data. The block draws 33.2 mW in all at SS on the sustained
-workload (run 11), 20 mW of it in the macros.
+workload (run 12), 20 mW of it in the macros.
 
 Clocks and resets
 -----------------
@@ -102,6 +102,45 @@ Clocks and resets
    * - ``ring_rst_n``
      - Ring reset, active low, asynchronous at the pin. Low for at least
        three ``ring_clk`` edges, with ``ring_clk`` running.
+
+The port budgets count from the mean clock arrival at each port group's
+registers, which the parent's clock must allow for. The project's own skew
+check measured these insertions on the routed block (run 12), from the clock
+pin to the registers' clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Clock
+     - Registers
+     - Mean insertion at SS
+     - Mean insertion at FF
+     - Spread about the mean, SS
+   * - ``op_*``
+     - ``clk``
+     - 98
+     - 256.7 ps
+     - 133.9 ps
+     - -6.7 / +7.7 ps
+   * - ``wr_*``
+     - ``clk``
+     - 1,117
+     - 257.4 ps
+     - 132.8 ps
+     - -5.6 / +6.9 ps
+   * - ``rd_*``
+     - ``clk``
+     - 270
+     - 258.7 ps
+     - 133.3 ps
+     - -5.3 / +5.5 ps
+   * - ``ring_*``
+     - ``ring_clk``
+     - 25
+     - 99.3 ps
+     - 51.2 ps
+     - -1.5 / +1.1 ps
 
 Either reset can be applied alone, with the effects listed in
 :doc:`interface`, section "Reset". The ring clock is needed by the core
