@@ -98,7 +98,8 @@ handoff: $(ORFS_RESULTS)/6_final.gds
 	for mode in func shift; do for corner in slow fast; do \
 		$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(ROUTER) flow/view_timing.tcl; \
 	done; done
-	for view in sdc lef netlist scan; do $(VIEWS) $(ROUTER) flow/view_$$view.tcl; done
+	for mode in func shift; do $(VIEWS) VIEW_MODE=$$mode $(ROUTER) flow/view_sdc.tcl; done
+	for view in lef netlist scan; do $(VIEWS) $(ROUTER) flow/view_$$view.tcl; done
 	klayout -zz -r flow/view_gds.py -rd source=$(ORFS_RESULTS)/6_final.gds -rd target=$(HANDOFF)/$(TOP).gds
 
 # own checks of the placed design against the floorplan and scan targets

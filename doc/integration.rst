@@ -229,7 +229,8 @@ database, and ``make signoff`` builds them and runs the checks below.
      - The block's layout on M1 to M7, its top cell the outline, with no
        shape on M8, M9 or their vias. The register-file macros are left
        empty, to be filled from their own GDS.
-     - ``make gds-layers``
+     - ``make gds-layers`` checks the layers and that the top cell spans
+       the outline
    * - ``sangli_mma.lef``
      - Abstract of the L (see "Placement"): pins on their edges and layers in
        the notch's bit order, the supply pins as the M7 strap ends,
@@ -249,8 +250,9 @@ database, and ``make signoff`` builds them and runs the checks below.
      - Extracted parasitics. The kit has one set of extraction rules, so the
        two files hold the same values.
      -
-   * - ``sangli_mma.sdc``
-     - Constraints of the ``func`` mode with the clock tree in place.
+   * - ``sangli_mma.sdc``, ``sangli_mma_shift.sdc``
+     - Constraints of the ``func`` and ``shift`` modes with the clock tree in
+       place.
      - sign-off's constraint checks
    * - ``sangli_mma.scan``
      - STIL scan chain description (:doc:`scan_chains`).

@@ -27,7 +27,7 @@ slvt-share:
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
 
 gds-layers:
-	timeout 600 $(PYTHON_EXE) scripts/gds_layers.py $(CHECK_GDS)
+	timeout 600 $(PYTHON_EXE) scripts/gds_layers.py $(CHECK_GDS) --outline $(CHECK_DEF)
 
 # the tool's own messages stay in the log
 port-skew:

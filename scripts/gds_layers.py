@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Shapes per layer in a GDS, failing on any shape above M7.
+"""Shapes per layer in a GDS, failing on any shape above M7, and, with
+--outline, on a top cell whose extent is not the DEF's die area.
 
-$PYTHON_EXE scripts/gds_layers.py LAYOUT.gds [--platform-map LYP] [--kit-map LYP]
+$PYTHON_EXE scripts/gds_layers.py LAYOUT.gds [--outline DEF] [--platform-map LYP] [--kit-map LYP]
 
 Layer names come from KLayout layer property files. The seven-metal platform's
 map has lost M8 and up, so those numbers are read from the kit's own map.
@@ -56,6 +57,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--platform-map", default=str(PROJECT / "build" / "platform" / "asap7_m7" / "KLayout" / "asap7.lyp"))
     parser.add_argument("--kit-map", default=f"{FLOW_HOME}/platforms/asap7/KLayout/asap7.lyp")
+    parser.add_argument("--outline", help="DEF whose DIEAREA the top cell must span")
     options = parser.parse_args()
 
     print(f"gds layers: {options.gds}, no shape above M7")
@@ -103,7 +105,45 @@ def check(options):
         print(f"  {info.layer:4d}/{info.datatype:<4d} {name:24s} {shapes:10d}{verdict}")
     names = sorted({name.split()[0] for name in forbidden.values()})
     print(f"  layers above M7 in the kit's map: {', '.join(names)}")
+    if options.outline:
+        failures += outline_check(layout, options.outline)
     return failures
+
+
+def die_box(path):
+    """Bounding box of a DEF's DIEAREA, in um."""
+    if not Path(path).is_file():
+        raise CannotRun(f"{path} is missing")
+    units = None
+    with open(path) as channel:
+        for line in channel:
+            found = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if found:
+                units = int(found.group(1))
+            if line.lstrip().startswith("DIEAREA"):
+                points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+                if units is None or len(points) < 2:
+                    raise CannotRun(f"{path}: DIEAREA or UNITS not understood")
+                xs = [x for x, _ in points]
+                ys = [y for _, y in points]
+                return [value / units for value in (min(xs), min(ys), max(xs), max(ys))]
+    raise CannotRun(f"{path} has no DIEAREA")
+
+
+def outline_check(layout, path):
+    die = die_box(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        print(f"  FAIL {len(tops)} top cells, one expected")
+        return 1
+    box = tops[0].bbox()
+    extent = [value * layout.dbu for value in (box.left, box.bottom, box.right, box.top)]
+    text = " ".join(f"{value:.3f}" for value in extent)
+    if any(abs(a - b) > 0.0005 for a, b in zip(extent, die)):
+        print(f"  FAIL top cell {tops[0].name} spans {text} um, the outline {' '.join(f'{v:.3f}' for v in die)} um")
+        return 1
+    print(f"  top cell {tops[0].name} spans {text} um, the outline of {path}")
+    return 0
 
 
 if __name__ == "__main__":

@@ -115,9 +115,12 @@ case_run slvt_share_33_percent 1 'slvt share: .*FAIL' python3 scripts/slvt_share
 layers="timeout 600 $python_exe scripts/gds_layers.py"
 case_run gds_layers_good 0 'gds layers: PASS' $layers "$folder/gds/good.gds"
 if [ -f "$gds" ]; then
-  case_run gds_layers_final 0 'gds layers: PASS' $layers "$gds"
+  case_run gds_layers_final 0 'gds layers: PASS' $layers "$gds" --outline "$def"
 fi
 case_run gds_layers_m8_shape 1 '80/0 .*FAIL above M7' $layers "$folder/gds/m8_shape.gds"
+case_run gds_layers_outline_good 0 'gds layers: PASS' $layers "$folder/gds/good.gds" --outline "$folder/gds/outline.def"
+case_run gds_layers_beyond_outline 1 'FAIL top cell sangli_mma spans' $layers "$folder/gds/outside.gds" \
+  --outline "$folder/gds/outline.def"
 case_run gds_layers_unreadable 2 'cannot be read' $layers "$folder/gds/not_a_layout.gds"
 case_run gds_layers_no_map 2 'layer map .* is missing' $layers "$folder/gds/good.gds" --kit-map "$folder/missing.lyp"
 
