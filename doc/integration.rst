@@ -274,7 +274,7 @@ small top that holds the block as its view, under the block's port budgets,
 and compares every port's setup and hold slack with the routed block's own
 timing at the same corner. The model may be at most 2 ps more optimistic and
 at most 25 ps more pessimistic than the block. The largest difference seen was
-18 ps pessimistic, on the op and write inputs' hold, where the two timers take
+18.5 ps pessimistic, on the op and write inputs' hold, where the two timers take
 one AO32 arc 18 ps apart.
 
 The views leave out the paths inside the block, the crossings between ``clk``
@@ -288,6 +288,13 @@ on its typical view derated by 10% and is an estimate.
 Open items
 ----------
 
-The block is not signed off until a whole sign-off run gives SIGNOFF PASS; the
-README gives the state of the last run. Besides that, the parent must provide
-the supply joins on the notch edge (see "Supply").
+The block is signed off: the whole sign-off run from a clean checkout gave
+SIGNOFF PASS (run 12), and so did the release run (run 13). What stays with
+the parent:
+
+* the supply joins on the notch edge (see "Supply");
+* the hold of ``scan_in[4]``, +3.3 ps at FF inside the block, which flat
+  timing at the parent can read a few ps worse: time it flat, or give the
+  input a little delay;
+* the register-file macros, whose timing and power in these views are
+  estimates from a typical view and 2.5 mW a macro.

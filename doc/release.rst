@@ -4,7 +4,8 @@ Release 1.0
 Release 1.0 of Sangli-MMA is the block as built by ``make signoff`` from a
 clean checkout of commit 8826bef (run 12 in ``runs/``), which gave SIGNOFF
 PASS with 28 checks passed and 6 not applicable, and passed the project's own
-checks. Every figure below comes from that run.
+checks. The release run that followed (run 13) gave SIGNOFF PASS with 29
+checks passed. Every figure below comes from run 12.
 
 Contents
 --------
@@ -50,9 +51,17 @@ Release run
 -----------
 
 ``signoff run signoff/sangli_mma.toml --release`` ran once on the same
-checkout and build after run 12. Its verdict:
+checkout and build after run 12 (run 13), with runs/signoff.csv as run 12
+wrote it. Its verdict, as printed:
 
-The run had not finished when this note was written.
+::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sangli_mma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hand-off views were then built again from a clean checkout of commit
+d70f8fe, which adds the ``shift`` mode's SDC and the GDS outline check, with
+the same layout, and the project's own checks passed on them.
 
 Open items and estimates
 ------------------------

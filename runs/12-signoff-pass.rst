@@ -24,6 +24,17 @@ views took about 12 minutes, the sign-off run 31.
 The record check was not applicable in this run, since ``--record`` wrote
 runs/signoff.csv afresh; the next run compares against it.
 
+The project's own checks ran after the sign-off run in the same ``make
+signoff`` and passed: all 16 chains shifted in the order and polarity of the
+STIL view, SLVT 3.7%, no shape above M7, port registers within 7.7 ps of their
+group's mean clock arrival, the LEF view read back against the routed design,
+the seven-metal stack against the kit, no unknown control output after reset
+on the RTL and the final netlist, and the four timing views within -18.5 ps
+and +0.3 ps of the block's own port slacks (limits -25 ps and +2 ps). On the
+same layout, ``make own-check-tests`` showed every own check failing on its
+spoiled inputs (40 cases passed, none failed). The whole ``make signoff`` took
+54 minutes.
+
 Timing by mode and corner
 -------------------------
 
