@@ -18,4 +18,7 @@ Every figure equals run 12's. The run took 34 minutes beside CI and the own
 checks. The hand-off views were built again afterwards in the same clone at
 commit d70f8fe (the ``shift`` mode's SDC, the GDS outline check), without
 a new layout, and ``make own-checks`` passed on them: the GDS top cell spans
-206.928 x 137.700 um, the outline.
+206.928 x 137.700 um, the outline. On that layout
+and commit, ``make own-check-tests`` showed every own check failing on its
+spoiled inputs, the two new GDS outline cases included: 42 cases passed, none
+failed.
