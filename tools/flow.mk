@@ -30,6 +30,9 @@ ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR)
 # the router's own session, for the hand-off views
 ROUTER = timeout 1800 $(LAYPNR) -threads $(TOOLS_THREADS) -exit
 
+# hold repair command of the routed-database ECO (flow/eco_hold.tcl)
+ECO_REPAIR_TCL = tools/eco_repair.tcl
+
 # simulation
 POPPY = poppy
 SIM = $(POPPY) sim
