@@ -71,11 +71,26 @@ $(ORFS_RESULTS)/3_place.def: build/stamps/place.sha build/synth/$(TOP).v
 	$(ORFS) place 2>&1 | tee build/place.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
 	test -f $@
 
-# clock tree and routing, the hold ECO of the shift mode on the routed database,
-# then fill and the GDS
+# clock tree and routing, the hold ECO of both modes on the routed database, then fill
+# and the GDS; the routed database is timed in each mode at each corner before and after
+# the ECO (eco_before.txt, eco_after.txt)
 ORFS_REPORTS := build/pnr/reports/asap7/$(TOP)/base
+ECO_HOLD_MARGIN ?= 12
+ECO_PORT_HOLD_MARGIN ?= 20
 ECO := ECO_PLATFORM=$(PLATFORM_OUT) ECO_RESULTS=$(ORFS_RESULTS) ECO_REPORTS=$(ORFS_REPORTS) \
-	ECO_SDC=constraints/$(TOP).shift.sdc ECO_HOLD_MARGIN=3 DONT_USE_CELLS="$(DONT_USE)"
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) DONT_USE_CELLS="$(DONT_USE)"
+define eco_report
+	status=0; for mode in func shift; do \
+		for corner in slow typical fast; do \
+			$(ECO) ECO_DB=$(ORFS_RESULTS)/$(1).odb ECO_WORK=$(ORFS_REPORTS) ECO_MODE=$$mode ECO_CORNER=$$corner \
+				$(ROUTER) flow/eco_report.tcl > $(ORFS_REPORTS)/$(2)_$${mode}_$$corner.log 2>&1 & \
+		done; \
+		for job in $$(jobs -p); do wait $$job || status=1; done; \
+	done; \
+	grep -h '^eco report:' $(ORFS_REPORTS)/$(2)_*.log > $(ORFS_REPORTS)/$(2).txt; \
+	grep -h 'setup' $(ORFS_REPORTS)/$(2).txt; \
+	[ $$status -eq 0 ] && [ $$(grep -c 'setup' $(ORFS_REPORTS)/$(2).txt) -eq 6 ]
+endef
 # The flow's make redoes every stage from synthesis unless told that the netlist
 # is up to date, and after the ECO only the steps past routing run.
 ORFS_KEEP := -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.sdc
@@ -83,8 +98,13 @@ route: $(ORFS_RESULTS)/6_final.gds
 $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/3_place.def
 	$(ORFS) $(ORFS_KEEP) route 2>&1 | tee build/route.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
 	test -f $(ORFS_RESULTS)/5_route.odb
-	$(ECO) $(ROUTER) flow/eco_hold.tcl > build/eco.log 2>&1 || { tail -20 build/eco.log; exit 1; }
-	grep '^eco:' build/eco.log
+	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route_before_eco.odb
+	$(call eco_report,5_route_before_eco,eco_before)
+	for mode in func shift; do \
+		$(ECO) ECO_MODE=$$mode $(ROUTER) flow/eco_hold.tcl > build/eco_$$mode.log 2>&1 || { tail -20 build/eco_$$mode.log; exit 1; }; \
+		grep '^eco:' build/eco_$$mode.log; \
+	done
+	$(call eco_report,5_route,eco_after)
 	$(ORFS) do-finish do-gds 2>&1 | tee build/finish.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
 	test -f $@
 

@@ -1,42 +1,46 @@
-# The flow repairs hold in the func mode only, since a session holds one SDC. The shift mode
-# clocks the ring domain from clk through the test clock mux, whose registers then see clk
-# later than the port registers that its port budgets count from (ring_in to the first ring
-# register missed hold by 1.6 ps at FF after routing). This stage times the routed database in
-# the shift mode at the fast corner, with parasitics from the routed wires, puts in hold
-# buffers where needed and routes the changed nets again.
+# Routing takes a few ps of the hold margin that the flow leaves after the clock tree, and the
+# flow times only the func mode, with scan_en free. This stage times the routed database in
+# one mode on parasitics extracted from its wires, puts in hold buffers wherever the fast
+# corner misses the margin, with setup watched at the slow corner, and routes the changed
+# nets again. The Makefile runs it for each mode in turn.
 set platform $::env(ECO_PLATFORM)
 set results $::env(ECO_RESULTS)
+set mode $::env(ECO_MODE)
 set margin $::env(ECO_HOLD_MARGIN)
+set port_margin $::env(ECO_PORT_HOLD_MARGIN)
 
 source $platform/liberty_suppressions.tcl
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{RVT,LVT,SLVT}_FF_nldm_2*]] {
-  read_liberty $lib
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{RVT,LVT,SLVT}_${tag}_nldm_2*]] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $results/5_route.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+read_sdc constraints/sangli_mma.$mode.sdc
 set_propagated_clock [all_clocks]
+
+# With scan_en held at 1 the timer passes no edge through the clock gates, whose
+# registers would go untimed, so their test enables are left free in the shift mode.
+if {$mode eq "shift"} {
+  set_logic_dc [get_pins -of_objects [get_cells * -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+}
+
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(ECO_REPORTS)/5_eco_before.spef
-read_spef $::env(ECO_REPORTS)/5_eco_before.spef
+set spef $::env(ECO_REPORTS)/5_eco_${mode}_before.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 
-# The shift constraints hold scan_en at 1, and the timer then passes no rising edge through
-# the clock gates, whose registers would go untimed. The test enables of the gates are left
-# free instead, which keeps each gate's clock arc.
-set_logic_dc [get_pins -of_objects [get_cells * -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-
-report_checks -path_delay min -format full_clock_expanded -digits 1
-set worst [worst_slack -min]
-puts [format "eco: shift mode at FF, worst hold slack %.1f ps before" $worst]
-if {$worst >= $margin} {
-  puts "eco: nothing to repair"
-  exit
-}
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1
+puts [format "eco: %s mode, hold %.1f ps at FF, setup %.1f ps at SS before" \
+  $mode [worst_slack -min -corner fast] [worst_slack -max -corner slow]]
 
 # Filler and decap cells make room for the buffers, and the same masters fill the rows again
 # afterwards. Only new cells may move, so the routed wires of the rest stay valid.
@@ -57,7 +61,23 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -verbose
+proc repair_hold {hold_margin} {
+  if {[info exists ::env(ECO_REPAIR_TCL)]} {
+    source $::env(ECO_REPAIR_TCL)
+  } else {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 20 -verbose
+  }
+}
+
+# Port paths first, to a wider margin: their budgets count from the register nearest the mean
+# clock arrival, which sign-off picks on its own extraction, and sign-off read them up to
+# 7 ps worse than this extraction does (register paths up to 1.3 ps). The register paths are
+# set aside for this pass only.
+set registers [all_registers]
+set_false_path -hold -from $registers -to $registers
+repair_hold $port_margin
+unset_path_exceptions -hold -from $registers -to $registers
+repair_hold $margin
 
 set added {}
 foreach inst [$block getInsts] {
@@ -88,10 +108,10 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental
-puts "eco: [llength $added] hold buffers, [dict size $nets] nets routed again"
+puts "eco: $mode mode, [llength $added] hold buffers, [dict size $nets] nets routed again"
 
 source [file join [file dirname [info script]] detail_route_pre.tcl]
-detailed_route -output_drc $::env(ECO_REPORTS)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(ECO_REPORTS)/5_eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
 source [file join [file dirname [info script]] detail_route_post.tcl]
 
 filler_placement [dict keys $fill_masters]
@@ -99,8 +119,11 @@ global_connect
 check_placement
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(ECO_REPORTS)/5_eco_after.spef
-read_spef $::env(ECO_REPORTS)/5_eco_after.spef
-report_checks -path_delay min -format full_clock_expanded -digits 1
-puts [format "eco: shift mode at FF, worst hold slack %.1f ps after" [worst_slack -min]]
+set spef $::env(ECO_REPORTS)/5_eco_${mode}_after.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1
+puts [format "eco: %s mode, hold %.1f ps at FF, setup %.1f ps at SS after" \
+  $mode [worst_slack -min -corner fast] [worst_slack -max -corner slow]]
 write_db $results/5_route.odb
