@@ -24,3 +24,13 @@ fourstate-netlist: $(CHECKS_OWN)/kit_cells.v
 	ls $(FOURSTATE_NETLIST) $(CHECKS_OWN)/kit_cells.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeregfile_128x64.v \
 		$(FOURSTATE_TB) > $(CHECKS_OWN)/fourstate_netlist/files.f
 	timeout 900 $(SIM) -f $(CHECKS_OWN)/fourstate_netlist/files.f --top fourstate_tb $(SIM_FLAGS) $(SIM_NETLIST_FLAGS)
+
+# Equivalence of any netlist with the RTL, from the reference of the synthesis
+# run in place, for the check tests. Nothing is remade before it.
+EQ_CHECK_NETLIST ?= $(CHECK_NETLIST)
+EQ_CHECK_JOB ?= sangli_mma_check
+
+.PHONY: equivalence-netlist
+
+equivalence-netlist:
+	$(call eq_run,sangli_mma,$(EQ_CHECK_NETLIST),$(EQ_CHECK_JOB))

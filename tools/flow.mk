@@ -53,21 +53,25 @@ EQ_REMOVED_PORTS = scan_out
 # The checker refuses paths through symbolic links (build is one) and inputs in
 # its own folder, so it runs in the real folder with its inputs in in/. Where
 # the reference holds x or undriven values, printed from its findings, the job
-# lets those take any value (golden_x: dont_care).
-# $(call eq_run,TOP,NETLIST): equivalence of NETLIST with the RTL of TOP, in $(EQ_DIR)/TOP
+# lets those take any value (golden_x: dont_care). Exit 2 is no answer and
+# fails like a difference.
+# $(call eq_run,TOP,NETLIST[,JOB]): equivalence of NETLIST with the RTL of TOP, in $(EQ_DIR)/JOB (TOP by default)
 define eq_run
-	rm -rf $(EQ_DIR)/$(1) $@
-	mkdir -p $(EQ_DIR)/$(1)/in
-	tclsh tools/eqcheck/drop_ports.tcl $(SYNTH_DIR)/$(1).ref.v $(EQ_DIR)/$(1)/in/ref.v $(1) $(EQ_REMOVED_PORTS)
-	cp $(SYNTH_DIR)/$(1).ref.v.boxes $(EQ_DIR)/$(1)/in/ref.v.boxes
-	tclsh tools/eqcheck/drop_ports.tcl $(2) $(EQ_DIR)/$(1)/in/net.v $(1) $(EQ_REMOVED_PORTS)
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/$(1)/in/stages
+	rm -rf $(EQ_DIR)/$(or $(3),$(1)) $@
+	mkdir -p $(EQ_DIR)/$(or $(3),$(1))/in
+	tclsh tools/eqcheck/drop_ports.tcl $(SYNTH_DIR)/$(1).ref.v $(EQ_DIR)/$(or $(3),$(1))/in/ref.v $(1) $(EQ_REMOVED_PORTS)
+	cp $(SYNTH_DIR)/$(1).ref.v.boxes $(EQ_DIR)/$(or $(3),$(1))/in/ref.v.boxes
+	tclsh tools/eqcheck/drop_ports.tcl $(2) $(EQ_DIR)/$(or $(3),$(1))/in/net.v $(1) $(EQ_REMOVED_PORTS)
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/$(or $(3),$(1))/in/stages
 	golden_x=free; \
 	if grep -E '^(x|z|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/$(1).ref.findings; then golden_x=dont_care; fi; \
 	sed -e 's|@TOP@|$(1)|' -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@WALL@|$(EQ_WALL_S)|' -e 's|@THREADS@|$(TOOLS_THREADS)|' \
 		-e "s|@LIBS@|$(foreach lib,$(realpath $(TOOLS_SLOW_LIBS) $(TOOLS_MACRO_LIBS)),'$(lib)',)|; s|,\]|]|" \
-		tools/eqcheck/placed.yaml > $(EQ_DIR)/$(1)/job.yaml
-	cd $$(realpath $(EQ_DIR)/$(1)) && $(EQCHECK) --config job.yaml
+		tools/eqcheck/job.yaml > $(EQ_DIR)/$(or $(3),$(1))/job.yaml
+	status=0; cd $$(realpath $(EQ_DIR)/$(or $(3),$(1))) || exit 5; $(EQCHECK) --config job.yaml || status=$$?; \
+	case $$status in 0) echo "equivalence: PASS";; 2) echo "equivalence: FAIL, no answer (exit 2)";; \
+		*) echo "equivalence: FAIL (exit $$status)";; esac; \
+	exit $$status
 endef
 
 # the top-level bench in the simulator, four states, every run of design.json
