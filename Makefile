@@ -31,7 +31,7 @@ build/stamps/$(1).sha: FORCE $(3)
 	@cat $(2) | sha256sum > $$@.$$$$$$$$; if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
-.PHONY: signoff route handoff sim-bench all platform synth place floorplan-check check-tests equivalence bench function early \
+.PHONY: signoff route handoff sim-bench all platform synth place floorplan-check check-tests equivalence equivalence-final bench function early \
 	test unit unit-lane model-test ci picture clean FORCE
 FORCE:
 
@@ -132,10 +132,19 @@ check-tests: $(ORFS_RESULTS)/3_place.def
 
 # equivalence of the placed netlist with the RTL
 build/pnr/$(TOP)_placed.v: $(ORFS_RESULTS)/3_place.def
-	PLACED_DEF=$< NETLIST=$@ openroad -exit -no_init flow/write_netlist.tcl > build/pnr/write_netlist.log 2>&1
+	DESIGN_DEF=$< NETLIST=$@ openroad -exit -no_init flow/write_netlist.tcl > build/pnr/write_netlist.log 2>&1
 equivalence: $(EQ_DIR)/$(TOP).pass
 $(EQ_DIR)/$(TOP).pass: build/pnr/$(TOP)_placed.v build/synth/$(TOP).v
 	$(call eq_run,$(TOP),build/pnr/$(TOP)_placed.v)
+	touch $@
+
+# the same for the final netlist, with scan, clock tree and hold buffers
+build/pnr/$(TOP)_final.v: $(ORFS_RESULTS)/6_final.gds
+	DESIGN_DEF=$(ORFS_RESULTS)/6_final.def NETLIST=$@ openroad -exit -no_init flow/write_netlist.tcl \
+		> build/pnr/write_final_netlist.log 2>&1
+equivalence-final: $(EQ_DIR)/$(TOP)_final.pass
+$(EQ_DIR)/$(TOP)_final.pass: build/pnr/$(TOP)_final.v build/synth/$(TOP).v
+	$(call eq_run,$(TOP),build/pnr/$(TOP)_final.v,$(TOP)_final)
 	touch $@
 
 # sign-off: the function group, and the constraints and taps before routing

@@ -79,6 +79,13 @@ following stand as they are.
   the outer edges (:doc:`integration`, section "Supply").
 * The limits give the block the whole IR-drop limit of 2.5%, while the
   requirements share it between levels; the block uses 1.41%.
+* The sign-off ``rtl`` check leaves 468 registers of the lane arithmetic
+  (products, shifts, the three-term add and its leading-zero count) and 31
+  crossbar bits to random runs. Synthesis builds products in radix-4 digits
+  and merged adder trees, and the check's bounded SAT finds no inner
+  equivalences with the AND arrays and adders of Yosys. The equivalence
+  checker proves the final netlist, with scan, clock tree and hold buffers,
+  equal to the RTL at every output and macro pin in 44 s (run 14).
 * Five mutants of the sequencer and ring control survive the benches, none
   seen to change a port.
 * The timing models are judged against the block within +2 ps and -25 ps

@@ -110,6 +110,14 @@ python3 tests/checks/own/slvt_netlist.py "$netlist" "$folder/slvt_33.v" 33 > "$f
 case_run slvt_share_good 0 'slvt share: .*PASS' python3 scripts/slvt_share.py "$netlist"
 case_run slvt_share_33_percent 1 'slvt share: .*FAIL' python3 scripts/slvt_share.py "$folder/slvt_33.v"
 
+# equivalence with the RTL: the netlist, and a copy with one gate of another function
+python3 tests/checks/own/spoil_gate.py "$netlist" "$folder/gate_changed.v" u_write_path.wr_ready \
+  > "$folder/spoil_gate.log" 2>&1 || stop "$folder/spoil_gate.log"
+equivalence="make --no-print-directory -f tools/checks.mk EQ_DIR=$folder/equivalence equivalence-netlist"
+case_run equivalence_good 0 '^equivalence: PASS' $equivalence EQ_CHECK_NETLIST="$netlist"
+case_run equivalence_gate_changed nonzero '^equivalence: FAIL \(exit 1\)' $equivalence \
+  EQ_CHECK_NETLIST="$folder/gate_changed.v" EQ_CHECK_JOB=gate_changed
+
 # layers of the GDS
 "$python_exe" tests/checks/own/make_gds.py "$folder/gds" > "$folder/make_gds.log" 2>&1 || stop "$folder/make_gds.log"
 layers="timeout 600 $python_exe scripts/gds_layers.py"
