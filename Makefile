@@ -161,7 +161,7 @@ SIGNOFF_FLAGS ?=
 signoff: handoff $(MACRO_LIB)
 	status=0; \
 	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) 2>&1 | tee build/signoff.log || status=1; \
-	$(MAKE) --no-print-directory own-checks fourstate timing-model-check || status=1; \
+	$(MAKE) --no-print-directory own-checks fourstate timing-model-check equivalence-final || status=1; \
 	exit $$status
 
 # the model against the reference's cases, and the unit benches

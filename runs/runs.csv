@@ -12,4 +12,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 11-three-attempts,6fa413d (work before),signoff,+58.2,0,-1.6,1,0,9205.3,52055,"whole run: IR 1.38% / 1.41%, power 33.2 mW; fails shift hold at FF (ring_in) and M5 spacing at three notch pins"
 12-signoff-pass,8826bef,signoff,+58.4,0,+3.3,0,0,9205.3,52056,"make signoff from a clean clone with --record: SIGNOFF PASS, 28 passed, own checks pass; IR 1.38% / 1.41%; power 33.2 mW; router markers 0"
 13-release,8826bef,signoff --release,+58.4,0,+3.3,0,0,9205.3,52056,"release run on the build of run 12: SIGNOFF PASS, 29 passed, record within 2% of run 12"
-14-final-equivalence,cfbedec,equivalence,,,,,,,,"final netlist proved equal to the RTL in 44 s; spoiled copy not equivalent at wr_ready; lane arithmetic of the sign-off rtl check stays on random runs"
+14-final-equivalence,82d384b,equivalence,,,,,,,,"final netlist proved equal to the RTL in 44 s; spoiled copy not equivalent at wr_ready; lane arithmetic of the sign-off rtl check stays on random runs"
+15-hold-eco,82d384b,signoff slack,+58.4,0,+10.8,0,0,,,"hold ECO of both modes on the routed database: 261 buffers; hold +3.3 -> +10.8 ps at FF, +21.2 TT, +32.9 SS; setup unchanged; router markers 0"
