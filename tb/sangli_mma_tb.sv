@@ -666,6 +666,17 @@ module sangli_mma_tb;
     bench.push_read_only(3);
     bench.push_mma_zc(3);
     bench.push_read_only(3);
+    // every special case on every lane, at both product positions
+    if (bench.core_enables != 8'hff) set_enables(8'hff);
+    for (int t = 0; t < SPECIAL_TILES; t++) begin
+      bench.stage_special(t);
+      bench.sort_special_tile(t);
+      bench.push_tile(t % 4, 1'b1, 1'b1);
+      bench.push_mma(t % 4);
+      bench.push_read_only(t % 4);
+    end
+    check_status();
+    bench.check_special_reach();
   endtask
 
   task automatic test_backpressure();

@@ -190,6 +190,33 @@ package sangli_mma_tb_pkg;
     return data[3:0] != OP_READ && data[15:8] != 8'd0;
   endfunction
 
+  // special tiles of the special run, each staging one dot2 step of every element
+  localparam int SPECIAL_TILES = 5;
+  localparam int SPECIAL_CASES = 18;
+
+  function automatic string special_name(input int kind);
+    case (kind)
+      0: return "NaN in a";
+      1: return "NaN in b";
+      2: return "infinity times zero";
+      3: return "zero times infinity";
+      4: return "infinity times subnormal";
+      5: return "subnormal times infinity";
+      6: return "opposite infinite products";
+      7: return "two +inf products";
+      8: return "two -inf products";
+      9: return "infinity against the opposite C";
+      10: return "infinity against the opposite accumulator";
+      11: return "infinity against an infinity of its sign";
+      12: return "subnormal a flushed";
+      13: return "subnormal b flushed";
+      14: return "overflow to +inf";
+      15: return "overflow to -inf";
+      16: return "subnormal C flushed";
+      default: return "NaN accumulator";
+    endcase
+  endfunction
+
   // the part of the bench that does not touch the ports, kept in a class because Verilator copies
   // every module task into each caller
   class mma_bench;
@@ -260,6 +287,9 @@ package sangli_mma_tb_pkg;
     logic [31:0] case_c [32];
     logic [31:0] case_d [32];
     int case_count;
+
+    // special cases met by each lane at each product position
+    int special_reach [8][2][SPECIAL_CASES];
 
     // ring segment as the bench expects it
     logic [13:0] segment;
@@ -830,6 +860,233 @@ package sangli_mma_tb_pkg;
       if (hits != (kind == 1 ? 16 : 1) || stray != 0)
         fail($sformatf("bench: event %0d staged at D[%0d][%0d] is raised by %0d elements there and %0d elsewhere",
                        kind, row, column, hits, stray));
+    endfunction
+
+    // Special tiles. Row i of A holds its a pair and column j of B its b pair at the tile's step, and every
+    // other entry is +0, so each element meets exactly one step that is not all zero. Pairs are {x1, x0}.
+    function logic [31:0] special_row(input int row);
+      case (row)
+        0: return {16'h3f80, 16'h7fc1};
+        1: return {16'hff81, 16'h3f80};
+        2: return {16'h3f80, 16'h7f80};
+        3: return {16'h7f80, 16'h3f80};
+        4: return {16'h3f80, 16'hff80};
+        5: return {16'hff80, 16'h3f80};
+        6: return {16'h7f80, 16'h7f80};
+        7: return {16'h7f80, 16'hff80};
+        8: return {16'hff80, 16'h7f80};
+        9: return {16'hff80, 16'hff80};
+        10: return {16'h0000, 16'h0045};
+        11: return {16'h807f, 16'h8000};
+        12: return {16'h0000, 16'h7ba0};
+        13: return {16'h7ba0, 16'h0000};
+        14: return {16'h8000, 16'h0000};
+        default: return {16'h0000, 16'h4300};
+      endcase
+    endfunction
+
+    // Most finite b values are 1.5 * 2^120 and -1.25 * 2^120, so a subnormal a that is not flushed would show
+    // in the sum. Kind 8 holds 1.5 * 2^-126 and -1.25 * 2^-126, whose products with row 15 sit close enough to a
+    // subnormal C for its flush to show.
+    function logic [31:0] special_column(input int kind);
+      case (kind)
+        0: return {16'hfba0, 16'h7bc0};
+        1: return {16'h7bc0, 16'hfba0};
+        2: return {16'h8000, 16'h0000};
+        3: return {16'h8011, 16'h007f};
+        4: return {16'h7bc0, 16'h7f81};
+        5: return {16'hffc0, 16'hfba0};
+        6: return {16'h7bc0, 16'h7f80};
+        7: return {16'hff80, 16'hfba0};
+        default: return {16'h80a0, 16'h00c0};
+      endcase
+    endfunction
+
+    // columns 0 to 7 take the low kind and 8 to 15 the high one, so every lane meets both
+    function void special_plan(input int tile, output int step, output int low, output int high,
+                               output logic [1:0] same);
+      case (tile)
+        0: begin step = 0; low = 0; high = 2; same = 2'b00; end
+        1: begin step = 3; low = 0; high = 1; same = 2'b10; end
+        2: begin step = 7; low = 4; high = 5; same = 2'b00; end
+        3: begin step = 1; low = 6; high = 7; same = 2'b11; end
+        default: begin step = 0; low = 3; high = 8; same = 2'b10; end
+      endcase
+    endfunction
+
+    // C of an element: a NaN that must lose beside a NaN input, and beside infinite products an infinity of
+    // the sign of product 0 (same) or of the other sign
+    function logic [31:0] special_c(input int row, input int kind, input bit high, input bit same,
+                                    input logic [31:0] a, input logic [31:0] b);
+      bit nan, invalid, infinite, sign;
+      nan = 1'b0;
+      invalid = 1'b0;
+      infinite = 1'b0;
+      sign = 1'b0;
+      for (int p = 1; p >= 0; p--) begin
+        if (bf16_nan(a[16*p +: 16]) || bf16_nan(b[16*p +: 16])) nan = 1'b1;
+        if ((bf16_inf(a[16*p +: 16]) && bf16_zero(b[16*p +: 16])) ||
+            (bf16_inf(b[16*p +: 16]) && bf16_zero(a[16*p +: 16]))) begin
+          invalid = 1'b1;
+        end else if (bf16_inf(a[16*p +: 16]) || bf16_inf(b[16*p +: 16])) begin
+          infinite = 1'b1;
+          sign = a[16*p+15] ^ b[16*p+15];
+        end
+      end
+      if (nan) return 32'h7fa00001;
+      if (infinite && !invalid) return {same ? sign : !sign, 8'hff, 23'd0};
+      if (row == 14) return high ? 32'hff812345 : 32'h00234567;
+      if (row == 15) return kind == 8 ? 32'h00234567 : {b[15], 31'h7f400000};
+      return high ? 32'hbfc00000 : 32'h3f800000;
+    endfunction
+
+    function void stage_special(input int tile);
+      int step, low, high;
+      logic [1:0] same;
+      special_plan(tile, step, low, high, same);
+      stage_zero();
+      for (int i = 0; i < 16; i++) stage_a[i][32*step +: 32] = special_row(i);
+      for (int j = 0; j < 16; j++) stage_b[j][32*step +: 32] = special_column(j < 8 ? low : high);
+      for (int i = 0; i < 16; i++)
+        for (int j = 0; j < 16; j++)
+          stage_c[i][j] = special_c(i, j < 8 ? low : high, j >= 8, same[j >= 8], stage_a[i][32*step +: 32],
+                                    stage_b[j][32*step +: 32]);
+    endfunction
+
+    function void special_hit(input int lane, input int position, input int kind, input logic [35:0] result,
+                              input logic [35:0] expected, input bit counted = 1'b1);
+      if (result !== expected)
+        fail($sformatf("bench dot2 model: %s at lane %0d position %0d gives %08h flags %04b, expected %08h flags %04b",
+                       special_name(kind), lane, position, result[31:0], result[35:32], expected[31:0],
+                       expected[35:32]));
+      if (counted) special_reach[lane][position][kind]++;
+    endfunction
+
+    // Sorts the staged step of an element into the special cases at one product position and checks the
+    // model against the special-value table of the arithmetic. c is the accumulator that the step meets.
+    function void sort_special(input int lane, input int position, input int step, input logic [1:0][15:0] a,
+                               input logic [1:0][15:0] b, input logic [31:0] c, input logic [35:0] result);
+      int p, q;
+      bit nan_a, nan_b, any_inf, c_nan, c_inf, c_sub;
+      bit [1:0] zero, inf, invalid, sign, normal_a, normal_b, sub_a, sub_b;
+      logic [1:0][15:0] flushed;
+      logic [35:0] expected;
+      p = position;
+      q = 1 - position;
+      for (int k = 0; k < 2; k++) begin
+        zero[k] = bf16_zero(a[k]) || bf16_zero(b[k]);
+        invalid[k] = (bf16_inf(a[k]) && bf16_zero(b[k])) || (bf16_inf(b[k]) && bf16_zero(a[k]));
+        inf[k] = (bf16_inf(a[k]) || bf16_inf(b[k])) && !zero[k];
+        sign[k] = a[k][15] ^ b[k][15];
+        normal_a[k] = a[k][14:7] != 8'd0 && a[k][14:7] != 8'hff;
+        normal_b[k] = b[k][14:7] != 8'd0 && b[k][14:7] != 8'hff;
+        sub_a[k] = a[k][14:7] == 8'd0 && a[k][6:0] != 7'd0;
+        sub_b[k] = b[k][14:7] == 8'd0 && b[k][6:0] != 7'd0;
+      end
+      nan_a = bf16_nan(a[0]) || bf16_nan(a[1]);
+      nan_b = bf16_nan(b[0]) || bf16_nan(b[1]);
+      any_inf = bf16_inf(a[0]) || bf16_inf(a[1]) || bf16_inf(b[0]) || bf16_inf(b[1]);
+      c_nan = c[30:23] == 8'hff && c[22:0] != 23'd0;
+      c_inf = c[30:23] == 8'hff && c[22:0] == 23'd0;
+      c_sub = c[30:23] == 8'd0 && c[22:0] != 23'd0;
+
+      // NaN inputs
+      if (bf16_nan(a[p]) && !bf16_nan(a[q]) && !nan_b) special_hit(lane, p, 0, result, {4'b0010, 32'hffc00a3d});
+      if (bf16_nan(b[p]) && !bf16_nan(b[q]) && !nan_a) special_hit(lane, p, 1, result, {4'b0010, 32'hffc00a3d});
+      if (nan_a || nan_b) return;
+
+      // invalid products, with the other position not invalid
+      if (!invalid[q]) begin
+        if (bf16_inf(a[p]) && b[p][14:0] == 15'd0) special_hit(lane, p, 2, result, {4'b0001, 32'hffc00000});
+        if (a[p][14:0] == 15'd0 && bf16_inf(b[p])) special_hit(lane, p, 3, result, {4'b0001, 32'hffc00000});
+        if (bf16_inf(a[p]) && sub_b[p]) special_hit(lane, p, 4, result, {4'b0001, 32'hffc00000});
+        if (sub_a[p] && bf16_inf(b[p])) special_hit(lane, p, 5, result, {4'b0001, 32'hffc00000});
+      end
+
+      // infinite products, counted at the position of the -inf one when the signs differ
+      if (inf[p] && inf[q] && sign[p] && !sign[q]) special_hit(lane, p, 6, result, {4'b0001, 32'hffc00000});
+      if (inf[0] && inf[1] && sign == 2'b00 && !c_nan && !(c_inf && c[31]))
+        special_hit(lane, p, 7, result, {4'b0000, 32'h7f800000});
+      if (inf[0] && inf[1] && sign == 2'b11 && !c_nan && !(c_inf && !c[31]))
+        special_hit(lane, p, 8, result, {4'b0000, 32'hff800000});
+      if (inf[p] && !inf[q] && !invalid[q] && c_inf) begin
+        if (c[31] != sign[p]) special_hit(lane, p, step == 0 ? 9 : 10, result, {4'b0001, 32'hffc00000});
+        else special_hit(lane, p, 11, result, {4'b0000, sign[p], 8'hff, 23'd0});
+      end
+      if (any_inf || c_inf || c_nan) begin
+        if (c_nan && invalid == 2'b00 && !(inf[0] && inf[1] && sign[0] != sign[1]))
+          special_hit(lane, p, 17, result, {4'b0000, c | 32'h00400000});
+        return;
+      end
+
+      // A flushed subnormal gives the step of a signed zero in its place. It counts only where the smallest
+      // normal in its place would give another result, because elsewhere a missing flush cannot show.
+      if (sub_a[p] && normal_b[p]) begin
+        flushed = a;
+        flushed[p] = {a[p][15], 15'd0};
+        expected = dot2(flushed[0], flushed[1], b[0], b[1], c);
+        flushed[p] = {a[p][15], 15'h0080};
+        special_hit(lane, p, 12, result, expected, dot2(flushed[0], flushed[1], b[0], b[1], c) !== expected);
+      end
+      if (sub_b[p] && normal_a[p]) begin
+        flushed = b;
+        flushed[p] = {b[p][15], 15'd0};
+        expected = dot2(a[0], a[1], flushed[0], flushed[1], c);
+        flushed[p] = {b[p][15], 15'h0080};
+        special_hit(lane, p, 13, result, expected, dot2(a[0], a[1], flushed[0], flushed[1], c) !== expected);
+      end
+      if (step == 0 && c_sub) begin
+        expected = dot2(a[0], a[1], b[0], b[1], {c[31], 31'd0});
+        special_hit(lane, p, 16, result, expected, dot2(a[0], a[1], b[0], b[1], {c[31], 31'h00800000}) !== expected);
+      end
+
+      // a product of 2^129 or more overflows whatever the finite accumulator
+      if (normal_a[p] && normal_b[p] && zero[q] && int'(a[p][14:7]) + int'(b[p][14:7]) - 254 >= 129)
+        special_hit(lane, p, 14 + int'(sign[p]), result, {4'b0100, sign[p], 8'hff, 23'd0});
+    endfunction
+
+    // With all lanes enabled, lane l computes columns l and l + 8.
+    function void sort_special_tile(input int tile);
+      int step, low, high, row, column;
+      logic [1:0] same;
+      logic [1:0][15:0] a, b;
+      logic [31:0] c;
+      logic [35:0] result, chain;
+      special_plan(tile, step, low, high, same);
+      for (int n = 0; n < 256; n++) begin
+        row = n / 16;
+        column = n % 16;
+        for (int k = 0; k < 16; k++)
+          if (k / 2 != step && (stage_a[row][16*k +: 16] != 16'd0 || stage_b[column][16*k +: 16] != 16'd0))
+            fail($sformatf("bench: special tile %0d has a nonzero operand at D[%0d][%0d] position %0d", tile, row,
+                           column, k));
+        c = stage_c[row][column];
+        for (int m = 0; m < step; m++) begin
+          result = dot2(16'd0, 16'd0, 16'd0, 16'd0, c);
+          c = result[31:0];
+        end
+        a = stage_a[row][32*step +: 32];
+        b = stage_b[column][32*step +: 32];
+        result = dot2(a[0], a[1], b[0], b[1], c);
+        chain = element(stage_a[row], stage_b[column], stage_c[row][column]);
+        if (chain[31:0] !== result[31:0])
+          fail($sformatf("bench: special tile %0d D[%0d][%0d] is %08h, its staged step gives %08h", tile, row,
+                         column, chain[31:0], result[31:0]));
+        for (int p = 0; p < 2; p++) sort_special(column % 8, p, step, a, b, c, result);
+      end
+    endfunction
+
+    function void check_special_reach();
+      int missing;
+      missing = 0;
+      for (int lane = 0; lane < 8; lane++)
+        for (int p = 0; p < 2; p++)
+          for (int kind = 0; kind < SPECIAL_CASES; kind++)
+            if (special_reach[lane][p][kind] == 0) begin
+              fail($sformatf("special tiles: lane %0d position %0d never meets %s", lane, p, special_name(kind)));
+              missing++;
+            end
+      $display("special tiles: %0d cases at 8 lanes and 2 positions, %0d missing", SPECIAL_CASES, missing);
     endfunction
 
     function void check_segment(input logic [13:0] seen);
