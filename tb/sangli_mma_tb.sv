@@ -677,6 +677,12 @@ module sangli_mma_tb;
     end
     check_status();
     bench.check_special_reach();
+    // zero terms only, which raise no event
+    bench.stage_zero_terms();
+    bench.push_tile(0, 1'b1, 1'b1);
+    bench.push_mma(0);
+    bench.push_read_only(0);
+    check_status();
   endtask
 
   task automatic test_backpressure();

@@ -1076,6 +1076,18 @@ package sangli_mma_tb_pkg;
       end
     endfunction
 
+    // Every term is a signed zero or a flushed subnormal, so each step sums to between -2 and 2 units and
+    // returns +0 without an event.
+    function void stage_zero_terms();
+      logic [31:0] bits;
+      for (int n = 0; n < 256; n++) begin
+        bits = rnd();
+        stage_a[n / 16][16*(n % 16) +: 16] = {bits[31], 8'd0, bits[1] ? bits[8:2] : 7'd0};
+        stage_b[n / 16][16*(n % 16) +: 16] = {bits[30], 8'd0, bits[9] ? bits[16:10] : 7'd0};
+        stage_c[n / 16][n % 16] = {bits[29], 8'd0, bits[17] ? 23'(bits[28:18]) : 23'd0};
+      end
+    endfunction
+
     function void check_special_reach();
       int missing;
       missing = 0;
