@@ -98,6 +98,11 @@ example with :math:`c = -0` or a product of -0. Such a step returns +0 and
 raises no event, because no nonzero sum was lost. ``underflow`` is raised only
 when at least one of :math:`p_0`, :math:`p_1` and :math:`c` is nonzero.
 
+A nonzero accumulator is never flushed when both products are zero. Its
+aligned magnitude is at least :math:`2^{26}` units, and the correction of two
+zero products takes at most 2 units off, which leaves :math:`|x| \geq T`. An
+underflow therefore always comes with a nonzero product.
+
 Special values
 --------------
 
@@ -200,3 +205,36 @@ flush condition is
    |S| \cdot 2^{E + 127} < 2^{25} - 1
 
 which for a nonzero S can hold only when :math:`E \leq -103`.
+
+Special values in the testbench
+-------------------------------
+
+The bench run ``special`` stages tiles in which every element has exactly one
+step that is not all zero, so the element's result is the result of that step
+carried to the end of the chain. Row i of A gives the a pair of the step and
+column j of B the b pair. With all lanes enabled, lane l computes columns l and
+l + 8, and the two halves of B hold different kinds of b pair, so every lane
+meets every row against both kinds. The step is 0 in some tiles, where c comes
+from C, and later in others, where c is the accumulator.
+
+The bench sorts each staged step into the cases below at each product position
+k, checks its model against `Special values`_ for every case it finds, and
+fails unless every lane meets every case at both positions. The cases are:
+
+* a NaN in :math:`a_k`, and a NaN in :math:`b_k`, with no other NaN input
+* infinity times zero and zero times infinity, and an infinity times a
+  subnormal in either order
+* two infinite products of opposite signs in either order, two +inf products
+  and two -inf products
+* a lone infinite :math:`p_k` against an infinite C of the other sign, against
+  an infinite accumulator of the other sign, and against an infinity of its
+  own sign
+* a subnormal :math:`a_k`, :math:`b_k` or C that is flushed
+* a product of :math:`2^{129}` or more, which overflows to an infinity of its
+  sign whatever the finite accumulator, for each sign
+* a NaN accumulator that a step carries
+
+A flushed subnormal counts only where the smallest normal value in its place
+would change the result, because elsewhere a missing flush cannot show. A last
+tile holds only signed zeros and subnormals, which must leave the status
+without an event.
