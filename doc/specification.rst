@@ -352,6 +352,74 @@ half of the tile interval. A READ reads 128 words and takes at least 128
 cycles. Writing the next context's operands and reading the last context's D
 can therefore both keep pace with the sustained MMA rate.
 
+Bank accesses per op
+~~~~~~~~~~~~~~~~~~~~
+
+An MMA reads each A row once in every pass over the columns, each B column
+and each C word once, and writes each D word once. With *L* lanes in the
+effective mask it makes *P* = ⌈16/\ *L*\ ⌉ passes in *G* = ⌈16\ *P*/3⌉
+groups. Its AB bank gets 12\ *G* reads for the A rows, the rows of the empty
+slots included, and 64 for the B columns. Pass *n* covers columns *nL* to min(*nL* + *L* − 1, 15), which lie in
+*W*\ :sub:`n` words of each C/D row, so the CD bank gets 16·Σ\ *W*\ :sub:`n`
+reads for C and as many writes for D. MMA_ZC reads no C and writes the same D
+words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Lanes *L*
+     - Passes *P*
+     - Groups *G*
+     - AB reads
+     - CD reads for C, CD writes for D
+   * - 1
+     - 16
+     - 86
+     - 1,096
+     - 256
+   * - 2
+     - 8
+     - 43
+     - 580
+     - 128
+   * - 3
+     - 6
+     - 32
+     - 448
+     - 176
+   * - 4
+     - 4
+     - 22
+     - 328
+     - 128
+   * - 5
+     - 4
+     - 22
+     - 328
+     - 160
+   * - 6
+     - 3
+     - 16
+     - 256
+     - 128
+   * - 7
+     - 3
+     - 16
+     - 256
+     - 144
+   * - 8
+     - 2
+     - 11
+     - 196
+     - 128
+
+A READ reads its CD bank 128 times, and a legal beat writes four words of its
+bank. Illegal ops and beats, idle cycles and the reset make no access. Over
+any stretch that begins and ends with the block idle, the macros' reads and
+writes therefore add up to these counts for the ops and beats taken in it, and
+the testbench holds the block to them.
+
 Ordering and hazards
 --------------------
 

@@ -99,6 +99,103 @@ module sangli_mma_tb;
     $finish;
   end
 
+  // register file traffic, counted by the macro model
+  longint traffic_reads = 0;
+  longint traffic_writes = 0;
+  longint traffic_base_reads = 0;
+  longint traffic_base_writes = 0;
+  bit traffic_exact = 1'b0;
+  int traffic_windows = 0;
+  int mmas_counted = 0;
+  int mmas_started = 0;
+  int last_mma_on [4] = '{0, 0, 0, 0};
+  int read_covers [256];
+
+  function automatic int lane_count(input logic [7:0] enables);
+    return enables == 8'd0 ? 8 : $countones(enables);
+  endfunction
+
+  // A rows twelve reads a group, every B column once
+  function automatic int ab_reads(input logic [7:0] enables);
+    int passes;
+    passes = (16 + lane_count(enables) - 1) / lane_count(enables);
+    return 12 * ((16 * passes + 2) / 3) + 64;
+  endfunction
+
+  // the C/D words that cover the columns of each pass, for each of its 16 rows
+  function automatic int cd_words(input logic [7:0] enables);
+    int lanes, words, top;
+    lanes = lane_count(enables);
+    words = 0;
+    for (int base = 0; base < 16; base += lanes) begin
+      top = base + lanes - 1;
+      if (top > 15) top = 15;
+      words += top / 2 - base / 2 + 1;
+    end
+    return 16 * words;
+  endfunction
+
+  function automatic void traffic_restart();
+    traffic_base_reads = fakeregfile_128x64_pkg::reads;
+    traffic_base_writes = fakeregfile_128x64_pkg::writes;
+    traffic_reads = 0;
+    traffic_writes = 0;
+    traffic_exact = 1'b1;
+  endfunction
+
+  function automatic void traffic_op(input logic [63:0] data);
+    int context_index;
+    if (op_illegal(data)) return;
+    context_index = int'(data[5:4]);
+    case (data[3:0])
+      OP_READ: begin
+        traffic_reads += 128;
+        read_covers[data[15:8]] = last_mma_on[context_index];
+      end
+      OP_MMA: begin
+        traffic_reads += ab_reads(bench.core_enables) + cd_words(bench.core_enables);
+        traffic_writes += cd_words(bench.core_enables);
+      end
+      default: begin
+        traffic_reads += ab_reads(bench.core_enables);
+        traffic_writes += cd_words(bench.core_enables);
+      end
+    endcase
+    if (data[3:0] != OP_READ) begin
+      mmas_counted++;
+      last_mma_on[context_index] = mmas_counted;
+    end
+  endfunction
+
+  function automatic void traffic_beat(input logic [8:0] address);
+    if (!beat_illegal(address)) traffic_writes += 4;
+  endfunction
+
+  // MMAs start in order, so the first beat of a READ shows that every MMA up to its context's last has started
+  function automatic void traffic_read_begun(input logic [7:0] tag);
+    if (read_covers[tag] > mmas_started) mmas_started = read_covers[tag];
+  endfunction
+
+  // an MMA that starts after the enables change takes the new ones, which the count cannot know
+  function automatic void traffic_enables(input logic [7:0] enables);
+    if (enables != bench.core_enables && mmas_started < mmas_counted) traffic_exact = 1'b0;
+  endfunction
+
+  // at an idle point, each bank read and write that the ops and beats since the last one call for
+  function automatic void traffic_check();
+    longint reads, writes;
+    reads = fakeregfile_128x64_pkg::reads - traffic_base_reads;
+    writes = fakeregfile_128x64_pkg::writes - traffic_base_writes;
+    if (traffic_exact) begin
+      traffic_windows++;
+      if (reads != traffic_reads || writes != traffic_writes)
+        bench.fail($sformatf("register file: %0d reads and %0d writes, expected %0d and %0d",
+                             reads, writes, traffic_reads, traffic_writes));
+    end
+    mmas_started = mmas_counted;
+    traffic_restart();
+  endfunction
+
   // port engine at every falling clk edge. Ready and rd_valid come from registers, so a transfer is
   // known there, and the model takes the beat of a cycle before its op.
 
@@ -116,6 +213,7 @@ module sangli_mma_tb;
   int first_beat_after_release = -1;
   realtime cycle_time = 0.0;
 
+  realtime first_beat_time [256];
   bit result_hold = 1'b0;
   logic [255:0] hold_data = '0;
   logic [7:0] hold_tag = '0;
@@ -146,6 +244,8 @@ module sangli_mma_tb;
     end else if (rise_request || (core_state == 1 && auto_rise && reset_edges == reset_low)) begin
       rise_request = 1'b0;
       rst_n = 1'b1;
+      mmas_started = mmas_counted;
+      traffic_restart();
       core_state = 2;
       reset_edges = 0;
       ready_rose = 1'b0;
@@ -197,7 +297,13 @@ module sangli_mma_tb;
                              hold_tag, hold_index, rd_tag, rd_index));
     end
     rd_ready = bench.result_policy(rd_valid, rd_index);
-    if (rd_valid === 1'b1 && rd_ready) bench.take_result(rd_tag, rd_index, rd_data);
+    if (rd_valid === 1'b1 && rd_ready) begin
+      if (rd_index == 5'd0) begin
+        traffic_read_begun(rd_tag);
+        first_beat_time[rd_tag] = $realtime;
+      end
+      bench.take_result(rd_tag, rd_index, rd_data);
+    end
     result_hold = rd_valid === 1'b1 && !rd_ready;
     hold_data = rd_data;
     hold_tag = rd_tag;
@@ -235,6 +341,7 @@ module sangli_mma_tb;
       wr_data = bench.beat_current.data;
       if (wr_ready === 1'b1) begin
         bench.model_beat(bench.beat_current.address, bench.beat_current.data);
+        traffic_beat(bench.beat_current.address);
         bench.beats_taken++;
         if (first_beat_after_release < 0) first_beat_after_release = bench.cycle;
         bench.beat_busy = 1'b0;
@@ -268,6 +375,7 @@ module sangli_mma_tb;
       op_data = bench.op_current.data;
       if (op_ready === 1'b1) begin
         bench.model_op(bench.op_current.data);
+        traffic_op(bench.op_current.data);
         bench.ops_taken++;
         if (first_op_after_release < 0) first_op_after_release = bench.cycle;
         bench.op_busy = 1'b0;
@@ -342,6 +450,7 @@ module sangli_mma_tb;
       @(posedge clk);
       if (bench.cycle - start > WAIT_LIMIT) give_up("the block to go idle");
     end
+    traffic_check();
   endtask
 
   // interval between two back-to-back MMAs on loaded contexts, taken at the first beats of their reads
@@ -447,6 +556,7 @@ module sangli_mma_tb;
       end
     end
     if (!quiet && (enables == 8'd0 || bench.core_enables == 8'd0)) bench.status_unknown = 1'b1;
+    traffic_enables(enables);
     bench.ring_enables = enables;
     bench.core_enables = enables;
   endtask
@@ -976,6 +1086,7 @@ module sangli_mma_tb;
     bench.updates++;
     bench.segment[12:8] = bench.expected_status;
     bench.ring_enables = 8'h00;
+    traffic_enables(8'h00);
     bench.core_enables = 8'h00;
     bench.push_mma(0);
     bench.push_read_only(0);
@@ -1121,6 +1232,7 @@ module sangli_mma_tb;
     bench.segment_status_known = 1'b1;
     bench.updates++;
     bench.ring_enables = 8'hc0;
+    traffic_enables(8'hc0);
     bench.core_enables = 8'hc0;
     bench.load_all(0);
     measure_pair(0, 1, interval);
@@ -1323,6 +1435,8 @@ module sangli_mma_tb;
     $display("cycles %0d, ops %0d, beats %0d, reads %0d, MMAs %0d, illegal %0d, updates %0d",
              bench.cycle, bench.ops_taken, bench.beats_taken, bench.reads_done, bench.mmas_taken,
              bench.illegal_taken, bench.updates);
+    $display("register file traffic checked over %0d idle windows", traffic_windows);
+    if (traffic_windows == 0) bench.fail("register file traffic never checked");
     if (test_name == "workload") $display("FIGURE cycles %0d", bench.cycle);
     finish_run();
   end

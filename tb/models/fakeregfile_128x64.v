@@ -1,3 +1,9 @@
+// word accesses of every instance, for the testbench's traffic check
+package fakeregfile_128x64_pkg;
+  longint reads = 0;
+  longint writes = 0;
+endpackage
+
 module fakeregfile_128x64 (
   output reg  [63:0] rdata_out,
   input  wire [6:0]  raddr_in,
@@ -15,6 +21,7 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      fakeregfile_128x64_pkg::writes = fakeregfile_128x64_pkg::writes + 1;
     end
   end
 
@@ -22,6 +29,7 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+      fakeregfile_128x64_pkg::reads = fakeregfile_128x64_pkg::reads + 1;
     end
   end
 
