@@ -532,6 +532,16 @@ enables only, with no status copy, clear or acknowledge, so an answer that
 repeats does no harm. MMAs wait for ``mask_valid``, so the lane enables are
 always taken through the handshake and not sampled unsynchronized.
 
+Counted in edges from the pins, ``mask_req`` rises at the third ``clk`` edge
+after ``rst_n`` falls, and the ring answers at the third ``ring_clk`` edge
+after that and at every eighth edge from there. The core takes an answer at
+the third ``clk`` edge after it, provided that edge is not before the third
+``clk`` edge after ``rst_n`` rises, which is the first edge out of reset.
+Answers before it are lost in the reset. An MMA taken during the reset
+therefore starts a fixed number of cycles after the first answer that lands
+out of reset, whatever the length of the reset, and the testbench checks this
+for resets that end anywhere between two answers.
+
 Resets and the handshakes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -967,6 +967,103 @@ module sangli_mma_tb;
     check_tile_time(what, enables, interval);
   endtask
 
+  // Enable request after a core reset. The request rises at the third clk edge after rst_n falls, the
+  // ring answers at the third ring_clk edge after that and every eight ring_clk cycles while the request
+  // stands, and the core takes an answer at the third clk edge after it, once out of reset.
+  realtime answer_edge [$];
+  realtime answer_taken [$];
+  realtime core_release = 0.0;
+  realtime clk_rise = 0.0;
+  int answer_watch = 0;
+
+  always @(posedge clk) clk_rise = $realtime;
+
+  always @(posedge rst_n) begin
+    repeat (3) @(posedge clk);
+    core_release = $realtime;
+  end
+
+  task automatic watch_answers(input int watch);
+    @(negedge rst_n);
+    repeat (3) @(posedge clk);
+    repeat (3) @(posedge ring_clk);
+    for (int k = 0; k < 8 && watch == answer_watch; k++) begin
+      answer_edge.push_back($realtime);
+      repeat (3) @(posedge clk);
+      answer_taken.push_back($realtime);
+      repeat (8) @(posedge ring_clk);
+    end
+  endtask
+
+  // A core reset with an MMA and its READ waiting, returning the cycles from the answer that the core
+  // should take to the first result beat. A low_cycles of 0 times the release against the second
+  // answer instead, so that the core leaves reset early cycles before the clk edge that takes it.
+  task automatic answer_after_reset(input int low_cycles, input int early, input int context_index,
+                                    output int delay);
+    int tag, taken;
+    realtime capture, answer;
+    drain();
+    answer_edge.delete();
+    answer_taken.delete();
+    answer_watch++;
+    fork
+      watch_answers(answer_watch);
+    join_none
+    core_reset(low_cycles > 0 ? low_cycles : 100000, 4'b1111);
+    bench.push_mma(context_index);
+    tag = bench.push_read(context_index);
+    if (low_cycles == 0) begin
+      while (answer_edge.size() == 0) @(posedge clk);
+      answer = answer_edge[0] + 16.0 * ring_half_ns;
+      capture = clk_rise + ($floor((answer - clk_rise) / period_ns) + 3.0) * period_ns;
+      #(capture - (3 + early) * period_ns - $realtime + 0.01);
+      rise_request = 1'b1;
+    end
+    wait_reads();
+    capture = -1.0;
+    taken = -1;
+    foreach (answer_taken[k]) begin
+      if (taken < 0 && answer_taken[k] > core_release - 0.001) begin
+        capture = answer_taken[k];
+        taken = k;
+      end
+    end
+    if (taken < 0) begin
+      bench.fail($sformatf("bench: no answer after the release of a %0d-cycle core reset", low_cycles));
+      delay = -1;
+      return;
+    end
+    delay = int'((first_beat_time[tag] - capture) / period_ns);
+    $display("core reset %0s: answer %0d taken %0.3f ns after the release, first result beat %0d cycles later",
+             low_cycles > 0 ? $sformatf("of %0d cycles", low_cycles) : $sformatf("released %0d cycles ahead of an answer", early),
+             taken, capture - core_release, delay);
+  endtask
+
+  // every reset must give the same delay from the answer to the result, whichever answer the core takes
+  task automatic answer_cadence();
+    int reference, delay;
+    logic [7:0] masks [2];
+    masks[0] = 8'hff;
+    masks[1] = 8'h5a;
+    for (int m = 0; m < 2; m++) begin
+      drain();
+      set_enables(masks[m]);
+      answer_after_reset(4, 0, 0, reference);
+      for (int low = 30; low <= 120; low += 9) begin
+        answer_after_reset(low, 0, low % 4, delay);
+        if (delay < reference - 1 || delay > reference + 1)
+          bench.fail($sformatf("core reset of %0d cycles: first result beat %0d cycles after the expected answer, %0d after a short reset",
+                               low, delay, reference));
+      end
+      for (int early = -1; early <= 3; early++) begin
+        answer_after_reset(0, early, (early + 4) % 4, delay);
+        if (delay < reference - 1 || delay > reference + 1)
+          bench.fail($sformatf("core release %0d cycles before an answer: first result beat %0d cycles after the expected answer, %0d after a short reset",
+                               early, delay, reference));
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     int interval;
     bench.gaps = 1'b0;
@@ -1044,6 +1141,7 @@ module sangli_mma_tb;
     set_enables(8'hfd);
     reset_and_time(6, 8'hfd, "after the first of two core resets");
     reset_and_time(4, 8'hfd, "after the second of two core resets");
+    answer_cadence();
   endtask
 
   task automatic test_ring_reset();
