@@ -1309,6 +1309,36 @@ module sangli_mma_tb;
     end
   endtask
 
+  // With test_mode at 1 the ring shifts on clk. The frame is shifted over a whole ring_clk period, and
+  // test_mode changes only while both clocks are low.
+  task automatic shift_in_test_mode();
+    logic [13:0] frame;
+    logic [13:0] seen;
+    frame = 14'(bench.rnd());
+    ring_watch = 1'b0;
+    @(negedge ring_clk);
+    @(negedge clk);
+    test_mode = 1'b1;
+    for (int n = 13; n >= 0; n--) begin
+      seen[n] = ring_out;
+      ring_in = frame[n];
+      ring_shift = 1'b1;
+      @(negedge clk);
+    end
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    @(negedge ring_clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    @(negedge ring_clk);
+    ring_aligned = $realtime;
+    last_ring_out = ring_out;
+    ring_watch = 1'b1;
+    bench.check_segment(seen);
+    bench.segment = frame;
+    bench.segment_status_known = 1'b1;
+  endtask
+
   task automatic test_ring_frame();
     logic [27:0] seen, paused;
     logic [13:0] first_frame, second_frame;
@@ -1395,6 +1425,29 @@ module sangli_mma_tb;
     drain();
     repeat (8) @(negedge ring_clk);
     ring_aligned = $realtime;
+    // one shift straight after the update, then a pause: the status load stays cancelled
+    bench.push_op(op_word(4'h9, 0, 0));
+    drain();
+    ring_exchange({1'b1, 5'b00000, bench.core_enables});
+    ring_sync();
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    ring_in = 1'b1;
+    ring_shift = 1'b1;
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    repeat (8) @(negedge ring_clk);
+    ring_aligned = $realtime;
+    bench.updates++;
+    bench.clears++;
+    bench.segment = {bench.segment[12:0], 1'b1};
+    bench.segment_status_known = 1'b1;
+    bench.expected_status = '0;
+    ring_read();
+    shift_in_test_mode();
+    ring_read();
     // a core reset alone while the master shifts: the core fetches the enables
     // again, and no status may land in the bits in transit
     bench.push_op(op_word(4'h9, 0, 0));
