@@ -1492,6 +1492,31 @@ module sangli_mma_tb;
     bench.push_op_at(op, after_beats, 0, 1'b1);
   endtask
 
+  // Two MMAs behind beats in the two write streams. The first waits for count beats to context 0 in one
+  // stream, the second for one beat to context 1 in the other, taken offset cycles after the first, so
+  // that the second's beat lands around the cycle that issues the first.
+  task automatic interlock_sweep(input bit first_on_c);
+    int start;
+    for (int count = 1; count <= 4; count++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        wait_reads();
+        bench.stage_random(0);
+        start = bench.cycle + 4;
+        for (int n = 0; n < count; n++) begin
+          if (first_on_c) bench.push_beat_at(beat_address(0, KIND_C, 2 * n), bench.c_beat(2 * n), bench.ops_pushed, start, 1'b0);
+          else bench.push_beat_at(beat_address(0, KIND_A, n), bench.stage_a[n], bench.ops_pushed, start, 1'b0);
+        end
+        if (first_on_c) bench.push_beat_at(beat_address(1, KIND_A, offset), bench.stage_a[8 + offset], bench.ops_pushed,
+                                           start + offset, 1'b0);
+        else bench.push_beat_at(beat_address(1, KIND_C, offset), bench.c_beat(offset), bench.ops_pushed, start + offset, 1'b0);
+        bench.push_mma(0);
+        bench.push_mma(1);
+        bench.push_read_only(0);
+        bench.push_read_only(1);
+      end
+    end
+  endtask
+
   task automatic test_ordering();
     int tag;
     bench.gaps = 1'b0;
@@ -1557,6 +1582,20 @@ module sangli_mma_tb;
     bench.push_tile_after(0, bench.ops_pushed);
     bench.push_mma(0);
     bench.push_read_only(0);
+    // C beats held by an MMA on their context, then a READ, which must return them
+    bench.stage_random(0);
+    bench.push_mma(2);
+    bench.push_beat(beat_address(2, KIND_C, 31), bench.c_beat(31));
+    bench.push_beat(beat_address(2, KIND_C, 0), bench.c_beat(0));
+    bench.push_read_only(2);
+    // a C beat held by a READ of its context, then an MMA, which must take it as C
+    bench.stage_random(0);
+    bench.push_read_only(3);
+    bench.push_beat(beat_address(3, KIND_C, 0), bench.c_beat(0));
+    bench.push_mma(3);
+    bench.push_read_only(3);
+    interlock_sweep(1'b0);
+    interlock_sweep(1'b1);
   endtask
 
   initial begin : main
