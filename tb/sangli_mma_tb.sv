@@ -859,6 +859,29 @@ module sangli_mma_tb;
     set_enables(8'hff);
     wait_reads();
     alternate_lanes();
+    zero_c_neighbours();
+  endtask
+
+  // MMA_ZC next to MMAs at lane counts whose last group fills all three slots, so that the zero-C
+  // select of one MMA's last group and the next MMA's first group meet
+  task automatic zero_c_neighbours();
+    logic [7:0] masks [2];
+    masks[0] = 8'h7f;
+    masks[1] = 8'h26;
+    for (int m = 0; m < 2; m++) begin
+      drain();
+      set_enables(masks[m]);
+      for (int x = 0; x < 4; x++) begin
+        bench.stage_random(0);
+        bench.push_tile(x, 1'b1, 1'b1);
+      end
+      bench.push_mma_zc(0);
+      bench.push_mma(1);
+      bench.push_mma(2);
+      bench.push_mma_zc(3);
+      for (int x = 0; x < 4; x++) bench.push_read_only(x);
+    end
+    drain();
   endtask
 
   // Back-to-back MMAs whose lane counts alternate between odd counts and eight. The enables change once
