@@ -863,12 +863,14 @@ module sangli_mma_tb;
   endtask
 
   // MMA_ZC next to MMAs at lane counts whose last group fills all three slots, so that the zero-C
-  // select of one MMA's last group and the next MMA's first group meet
+  // select of one MMA's last group and the next MMA's first group meet. At six lanes the last slot
+  // also drains after the next MMA's tags have reached the write-back.
   task automatic zero_c_neighbours();
-    logic [7:0] masks [2];
+    logic [7:0] masks [3];
     masks[0] = 8'h7f;
     masks[1] = 8'h26;
-    for (int m = 0; m < 2; m++) begin
+    masks[2] = 8'hdb;
+    for (int m = 0; m < 3; m++) begin
       drain();
       set_enables(masks[m]);
       for (int x = 0; x < 4; x++) begin
