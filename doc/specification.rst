@@ -628,6 +628,57 @@ With ``test_mode`` at 1, ``mma_clock_mux`` clocks the ring domain from
 ``clk``, so every flip-flop shifts on one clock. ``test_mode`` and
 ``scan_en`` must be 0 in functional operation.
 
+Verification
+------------
+
+The testbench sees the block only at its ports and through the read and
+write counts of the register-file model (see `Bank accesses per op`_). Some
+control logic guards states that the schedule never reaches, or affects only
+power, so a fault in it changes nothing that the testbench can see. The
+reasons are given below, so that such a fault is not taken for a gap in the
+tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Logic
+     - Why no port or count shows it
+   * - Lane clock gate enables and test enables
+     - A gate held open clocks an idle lane, whose X register then loads
+       invalid slots. Its events and results are qualified by valid bits that
+       stay low, so only power changes. A lane clock cannot be observed
+       without a reference into the block, and sign-off simulation models the
+       gate cell from its timing view.
+   * - A-rows-present and C-values-present flags of the collectors
+     - The A rows of a group are fetched with first claim on the AB port from
+       the start of the group two before it, and are loaded by cycle 14 of
+       the group before it. The C values are fetched from cycle 3 of the group
+       before and are loaded by cycle 20. The B columns of an MMA's first
+       group are read only in cycles that its A rows leave free, so they
+       always come last. A group therefore never waits for A or C, and a
+       flag that is set early starts no group early.
+   * - A-done and B-done bits of a job
+     - They are read again only after the fetch pointer has passed the other
+       job and come back. The next MMA's A rows and last B columns are read
+       at least 44 cycles after the current MMA's last group ends, and the
+       current MMA retires about 20 cycles after that group, so its slot is
+       free or holds a new MMA by then.
+   * - Bit 8 of the output counter in the plan of the next group
+     - The counter stops at 255, the first output of the last group at one
+       lane, and is cleared when the last group starts.
+   * - Running term of the C release, and the group start term of the step
+       select
+     - Whenever no group runs, the slot select stands at slot 0 and the step
+       select at step 0, the values that a group start loads. The C release,
+       which needs slot 2, cannot fire outside a group, and a start that did
+       not load the step select would find it at step 0 already.
+   * - Length of the core's quiet window after a ring reset (1 to 3 cycles)
+     - The ring changes ``mask_ans`` or ``upd_req`` one ``ring_clk`` period
+       (eight ``clk`` cycles) after its reset falls at the earliest, and the
+       core sees the change two or three cycles later again. By then the
+       window has ended, whether it lasts one, two or three cycles.
+
 Floorplan
 ---------
 
