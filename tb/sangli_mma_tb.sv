@@ -109,7 +109,7 @@ module sangli_mma_tb;
   int mmas_counted = 0;
   int mmas_started = 0;
   int last_mma_on [4] = '{0, 0, 0, 0};
-  int read_covers [256];
+  int read_covers [256] = '{default: 0};
 
   function automatic int lane_count(input logic [7:0] enables);
     return enables == 8'd0 ? 8 : $countones(enables);
