@@ -14,3 +14,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 13-release,8826bef,signoff --release,+58.4,0,+3.3,0,0,9205.3,52056,"release run on the build of run 12: SIGNOFF PASS, 29 passed, record within 2% of run 12"
 14-final-equivalence,82d384b,equivalence,,,,,,,,"final netlist proved equal to the RTL in 44 s; spoiled copy not equivalent at wr_ready; lane arithmetic of the sign-off rtl check stays on random runs"
 15-hold-eco,82d384b,signoff slack,+58.4,0,+10.8,0,0,,,"hold ECO of both modes on the routed database: 261 buffers; hold +3.3 -> +10.8 ps at FF, +21.2 TT, +32.9 SS; setup unchanged; router markers 0"
+16-mutant-draws,b2e9845,signoff mutants,,,,,,,,"seven draws (default, seeds 1-5, 7) with the extended testbench: all bars pass; 15 survivors left, each with a written reason"
+17-signoff-pass,b2e9845,signoff,+58.4,0,+10.8,0,0,9224.4,52316,"make signoff from a clean clone with --record: SIGNOFF PASS, 27 passed (lock not applicable there), own checks and final-netlist equivalence pass; IR 1.38% / 1.41%; power 33.2 mW"
