@@ -1,16 +1,16 @@
 name,figure,value
 sangli_mma,bench_cycles,3667
 sangli_mma,bench_tile_cycles,264
-sangli_mma,cell_area_um2,9205.35
+sangli_mma,cell_area_um2,9224.45
 sangli_mma,core_area_um2,27754.3
 sangli_mma,die_area_um2,28494
 sangli_mma,excepted_endpoints,58
 sangli_mma,exceptions,12
-sangli_mma,hold_slack_ns,0.003328
+sangli_mma,hold_slack_ns,0.010783
 sangli_mma,max_delays_ns,1.25
 sangli_mma,period_ns,1.25
-sangli_mma,power_mw,33.1912
+sangli_mma,power_mw,33.199
 sangli_mma,setup_slack_ns,0.058404
 sangli_mma,synth_cells,42319
 sangli_mma,timed_endpoints,61038
-sangli_mma,wire_length_um,344461
+sangli_mma,wire_length_um,345058
