@@ -74,14 +74,14 @@ edge are required and not a spare.
      - the specification
    * - Block's drop from its M7 pins, VDD / VSS
      - 1.38% / 1.41%
-     - sign-off, run 12
+     - sign-off, run 17
    * - Left for the chip grid down to the pins
      - about 1.1%
      - difference
 
 The register-file macros are taken at 2.5 mW each, an estimate, since they
 carry no power data. The block draws 33.2 mW in all at SS on the sustained
-workload (run 12), 20 mW of it in the macros.
+workload (run 17), 20 mW of it in the macros.
 
 Clocks and resets
 -----------------
@@ -105,7 +105,7 @@ Clocks and resets
 
 The port budgets count from the mean clock arrival at each port group's
 registers, which the parent's clock must allow for. The project's own skew
-check measured these insertions on the routed block (run 12), from the clock
+check measured these insertions on the routed block (run 17), from the clock
 pin to the registers' clock pins.
 
 .. list-table::
@@ -126,9 +126,9 @@ pin to the registers' clock pins.
    * - ``wr_*``
      - ``clk``
      - 1,117
-     - 257.4 ps
-     - 132.8 ps
-     - -5.6 / +6.9 ps
+     - 257.5 ps
+     - 132.9 ps
+     - -5.7 / +6.9 ps
    * - ``rd_*``
      - ``clk``
      - 270
@@ -140,7 +140,7 @@ pin to the registers' clock pins.
      - 25
      - 99.3 ps
      - 51.2 ps
-     - -1.5 / +1.1 ps
+     - -1.4 / +1.1 ps
 
 Either reset can be applied alone, with the effects listed in
 :doc:`interface`, section "Reset". The ring clock is needed by the core
@@ -274,8 +274,7 @@ small top that holds the block as its view, under the block's port budgets,
 and compares every port's setup and hold slack with the routed block's own
 timing at the same corner. The model may be at most 2 ps more optimistic and
 at most 25 ps more pessimistic than the block. The largest difference seen was
-18.5 ps pessimistic, on the op and write inputs' hold, where the two timers take
-one AO32 arc 18 ps apart.
+17.8 ps pessimistic at SS (run 17).
 
 The views leave out the paths inside the block, the crossings between ``clk``
 and ``ring_clk``, the bound on the reset pins (a setup arc cannot state it,
@@ -289,12 +288,11 @@ Open items
 ----------
 
 The block is signed off: the whole sign-off run from a clean checkout gave
-SIGNOFF PASS (run 12), and so did the release run (run 13). What stays with
-the parent:
+SIGNOFF PASS (run 17), and so did the release run (run 18). Hold is at least
+10 ps at every corner in both modes inside the block, port paths at least
+17.6 ps at FF, so no input needs flat timing at the parent for hold. What
+stays with the parent:
 
 * the supply joins on the notch edge (see "Supply");
-* the hold of ``scan_in[4]``, +3.3 ps at FF inside the block, which flat
-  timing at the parent can read a few ps worse: time it flat, or give the
-  input a little delay;
 * the register-file macros, whose timing and power in these views are
   estimates from a typical view and 2.5 mW a macro.

@@ -1,5 +1,5 @@
 15: hold ECO of both modes on the routed database
-================================================
+=================================================
 
 The flow repairs hold to 10 ps after the clock tree, in the func mode only and
 with scan_en free, and routing then took that down: run 12 signed off with

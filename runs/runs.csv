@@ -16,3 +16,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 15-hold-eco,82d384b,signoff slack,+58.4,0,+10.8,0,0,,,"hold ECO of both modes on the routed database: 261 buffers; hold +3.3 -> +10.8 ps at FF, +21.2 TT, +32.9 SS; setup unchanged; router markers 0"
 16-mutant-draws,b2e9845,signoff mutants,,,,,,,,"seven draws (default, seeds 1-5, 7) with the extended testbench: all bars pass; 15 survivors left, each with a written reason"
 17-signoff-pass,b2e9845,signoff,+58.4,0,+10.8,0,0,9224.4,52316,"make signoff from a clean clone with --record: SIGNOFF PASS, 27 passed (lock not applicable there), own checks and final-netlist equivalence pass; IR 1.38% / 1.41%; power 33.2 mW"
+18-release,b2e9845,signoff --release,+58.4,0,+10.8,0,0,9224.4,52316,"release run on the build of run 17: SIGNOFF PASS, 29 passed, lock compared, record within 2%; drc with seeds 1-3 clean, 141 of 294 windows with the default draw"
