@@ -76,3 +76,8 @@ holds no layout.
 About 100 windows of the L were not checked by any of these draws. The
 router's own check and sign-off's routing rules cover the whole layout, with
 no marker.
+
+On the same build, ``make own-check-tests`` showed every own check failing on
+its spoiled inputs, the final-netlist equivalence with one gate changed among
+them (44 cases passed, none failed). CI (``.ci/run``) on a clean clone of
+commit 76fc41f with an empty HOME passed its 7 steps in 17 minutes.
