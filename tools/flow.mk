@@ -1,5 +1,6 @@
-# platform and libraries the tools read
-TOOLS_PLATFORM ?= build/platform/asap7_m7
+# build folder of the speed grade (the top Makefile sets it), platform and libraries the tools read
+BUILD ?= build
+TOOLS_PLATFORM ?= $(BUILD)/platform/asap7_m7
 TOOLS_LIB_DIR = $(TOOLS_PLATFORM)/lib/NLDM
 TOOLS_SLOW_LIBS = $(sort $(wildcard $(TOOLS_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2* \
 	$(TOOLS_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2* $(TOOLS_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*))
@@ -8,7 +9,7 @@ TOOLS_THREADS ?= 4
 
 # synthesis
 GATESYN = gatesyn
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_RTL = $(sort $(wildcard rtl/*.sv))
 
 # the netlist is a product of its own, never an intermediate file that make removes
@@ -44,7 +45,7 @@ VERILATE = $(POPPY) verilate
 
 # equivalence of EQ_NETLIST (the synthesized netlist unless the flow names the placed one) with the RTL
 EQCHECK = eqcheck
-EQ_DIR ?= build/eqcheck
+EQ_DIR ?= $(BUILD)/eqcheck
 EQ_NETLIST ?= $(SYNTH_DIR)/sangli_mma.v
 EQ_WALL_S ?= 3600
 EQ_REMOVED_PORTS = scan_out
@@ -75,7 +76,7 @@ define eq_run
 endef
 
 # the top-level bench in the simulator, four states, every run of design.json
-SIM_BENCH_DIR ?= build/sim_bench
+SIM_BENCH_DIR ?= $(BUILD)/sim_bench
 sim-bench:
 	mkdir -p $(SIM_BENCH_DIR)
 	ls rtl/*.sv tb/models/*.v > $(SIM_BENCH_DIR)/files.f
