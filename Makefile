@@ -1,4 +1,5 @@
-# Sangli-MMA build. Run from the repository root; results go to build/.
+# Sangli-MMA build. Run from the repository root; results go to build/, or to
+# build-937/ for the 937.5 MHz grade (make GRADE=937 ...).
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -6,18 +7,35 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP := sangli_mma
-PLATFORM_OUT := build/platform/asap7_m7
-MACRO_LIB := build/platform/macro/fakeregfile_128x64.lib
+
+# Speed grade: 800 (800 MHz, the default build) or 937 (937.5 MHz), each built into
+# a folder of its own from the same RTL, floorplan and constraints. flow/grade_GRADE.mk
+# holds what the grade changes: the core clock's period and the macros' clock tap.
+GRADE ?= 800
+ifeq ($(GRADE),800)
+BUILD := build
+NAME := $(TOP)
+else ifeq ($(GRADE),937)
+BUILD := build-937
+NAME := $(TOP)-937
+else
+$(error GRADE is 800 or 937, not '$(GRADE)')
+endif
+GRADE_MK := flow/grade_$(GRADE).mk
+include $(GRADE_MK)
+export GRADE BUILD
+PLATFORM_OUT := $(BUILD)/platform/asap7_m7
+MACRO_LIB := $(BUILD)/platform/macro/fakeregfile_128x64.lib
 THREADS ?= 8
 
 include tools/flow.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
-FLOW_SCRIPTS := $(filter-out flow/view_%,$(sort $(wildcard flow/*.tcl))) flow/config.mk doc/notch_pins.csv
-SIGNOFF := signoff run signoff/$(TOP).toml
+FLOW_SCRIPTS := $(filter-out flow/view_% flow/timing_classes.tcl,$(sort $(wildcard flow/*.tcl))) flow/config.mk $(GRADE_MK) doc/notch_pins.csv
+SIGNOFF := signoff run signoff/$(NAME).toml
 
-ORFS_RESULTS := build/pnr/results/asap7/$(TOP)/base
+ORFS_RESULTS := $(BUILD)/pnr/results/asap7/$(TOP)/base
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	$(ORFS_TOOLS) YOSYS_EXE=$$(command -v yosys) NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(DONT_USE)"
@@ -26,12 +44,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 # hash changes, so a stage is redone when its inputs' content changes, not
 # their dates.
 define stamp
-build/stamps/$(1).sha: FORCE $(3)
-	@mkdir -p build/stamps
+$(BUILD)/stamps/$(1).sha: FORCE $(3)
+	@mkdir -p $(BUILD)/stamps
 	@cat $(2) | sha256sum > $$@.$$$$$$$$; if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
-.PHONY: signoff route handoff sim-bench all platform synth place floorplan-check check-tests equivalence equivalence-final bench function early \
+.PHONY: timing-classes signoff route handoff sim-bench all platform synth place floorplan-check check-tests equivalence equivalence-final bench function early \
 	test unit unit-lane model-test ci picture clean FORCE
 FORCE:
 
@@ -45,7 +63,7 @@ include scripts/timing_model.mk
 # seven-metal platform, derived from the kit by removal
 $(eval $(call stamp,platform,flow/platform.tcl))
 platform: $(PLATFORM_OUT)/config.mk $(MACRO_LIB)
-$(PLATFORM_OUT)/config.mk: build/stamps/platform.sha
+$(PLATFORM_OUT)/config.mk: $(BUILD)/stamps/platform.sha
 	rm -rf $(PLATFORM_OUT)
 	tclsh flow/platform.tcl $(PLATFORM_OUT)
 
@@ -55,26 +73,26 @@ $(MACRO_LIB): scripts/macro_lib.py
 	python3 scripts/macro_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
 
 # synthesis at the slow corner
-$(eval $(call stamp,synth,tools/synth.tcl tools/flow.mk $(RTL) $(SDC) flow/platform.tcl))
-synth: build/synth/$(TOP).v
-build/synth/$(TOP).v: build/stamps/synth.sha $(PLATFORM_OUT)/config.mk
+$(eval $(call stamp,synth,tools/synth.tcl tools/flow.mk $(RTL) $(SDC) $(GRADE_MK) flow/platform.tcl))
+synth: $(BUILD)/synth/$(TOP).v
+$(BUILD)/synth/$(TOP).v: $(BUILD)/stamps/synth.sha $(PLATFORM_OUT)/config.mk
 	mkdir -p $(SYNTH_DIR)
-	$(call synth_run,$(TOP)) > build/synth.log 2>&1 || { tail -20 build/synth.log; exit 1; }
+	$(call synth_run,$(TOP)) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/summary.txt
 
 # floorplan, power grid, scan flops and placement, from a clean flow folder
 # whenever any input changed
-$(eval $(call stamp,place,$(FLOW_SCRIPTS) $(SDC) build/synth/$(TOP).v,build/synth/$(TOP).v))
+$(eval $(call stamp,place,$(FLOW_SCRIPTS) $(SDC) $(BUILD)/synth/$(TOP).v,$(BUILD)/synth/$(TOP).v))
 place: $(ORFS_RESULTS)/3_place.def
-$(ORFS_RESULTS)/3_place.def: build/stamps/place.sha build/synth/$(TOP).v
-	rm -rf build/pnr/results build/pnr/logs build/pnr/reports build/pnr/objects
-	$(ORFS) place 2>&1 | tee build/place.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
+$(ORFS_RESULTS)/3_place.def: $(BUILD)/stamps/place.sha $(BUILD)/synth/$(TOP).v
+	rm -rf $(BUILD)/pnr/results $(BUILD)/pnr/logs $(BUILD)/pnr/reports $(BUILD)/pnr/objects
+	$(ORFS) place 2>&1 | tee $(BUILD)/place.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
 	test -f $@
 
 # clock tree and routing, the hold ECO of both modes on the routed database, then fill
 # and the GDS; the routed database is timed in each mode at each corner before and after
 # the ECO (eco_before.txt, eco_after.txt)
-ORFS_REPORTS := build/pnr/reports/asap7/$(TOP)/base
+ORFS_REPORTS := $(BUILD)/pnr/reports/asap7/$(TOP)/base
 ECO_HOLD_MARGIN ?= 12
 ECO_PORT_HOLD_MARGIN ?= 20
 ECO := ECO_PLATFORM=$(PLATFORM_OUT) ECO_RESULTS=$(ORFS_RESULTS) ECO_REPORTS=$(ORFS_REPORTS) \
@@ -96,24 +114,24 @@ endef
 ORFS_KEEP := -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.sdc
 route: $(ORFS_RESULTS)/6_final.gds
 $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/3_place.def
-	$(ORFS) $(ORFS_KEEP) route 2>&1 | tee build/route.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
+	$(ORFS) $(ORFS_KEEP) route 2>&1 | tee $(BUILD)/route.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
 	test -f $(ORFS_RESULTS)/5_route.odb
 	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route_before_eco.odb
 	$(call eco_report,5_route_before_eco,eco_before)
 	for mode in func shift; do \
-		$(ECO) ECO_MODE=$$mode $(ROUTER) flow/eco_hold.tcl > build/eco_$$mode.log 2>&1 || { tail -20 build/eco_$$mode.log; exit 1; }; \
-		grep '^eco:' build/eco_$$mode.log; \
+		$(ECO) ECO_MODE=$$mode $(ROUTER) flow/eco_hold.tcl > $(BUILD)/eco_$$mode.log 2>&1 || { tail -20 $(BUILD)/eco_$$mode.log; exit 1; }; \
+		grep '^eco:' $(BUILD)/eco_$$mode.log; \
 	done
 	$(call eco_report,5_route,eco_after)
-	$(ORFS) do-finish do-gds 2>&1 | tee build/finish.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
+	$(ORFS) do-finish do-gds 2>&1 | tee $(BUILD)/finish.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
 	test -f $@
 
 # hand-off views: GDS, LEF abstract, timing models, netlist, parasitics, SDC, scan chains
-HANDOFF := build/handoff
+HANDOFF := $(BUILD)/handoff
 VIEWS := VIEW_PLATFORM=$(PLATFORM_OUT) VIEW_RESULTS=$(ORFS_RESULTS) VIEW_OUT=$(HANDOFF) \
-	VIEW_WORK=build/views VIEW_SDC=constraints/$(TOP).func.sdc
+	VIEW_WORK=$(BUILD)/views VIEW_SDC=constraints/$(TOP).func.sdc
 handoff: $(ORFS_RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF) build/views
+	mkdir -p $(HANDOFF) $(BUILD)/views
 	for corner in slow fast; do $(VIEWS) VIEW_CORNER=$$corner $(ROUTER) flow/view_parasitics.tcl; done
 	for mode in func shift; do for corner in slow fast; do \
 		$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(ROUTER) flow/view_timing.tcl; \
@@ -122,45 +140,56 @@ handoff: $(ORFS_RESULTS)/6_final.gds
 	for view in lef netlist scan; do $(VIEWS) $(ROUTER) flow/view_$$view.tcl; done
 	klayout -zz -r flow/view_gds.py -rd source=$(ORFS_RESULTS)/6_final.gds -rd target=$(HANDOFF)/$(TOP).gds
 
+# setup endpoints of the func mode at SS sorted by class, on the routed database or CLASS_DB
+CLASS_DB ?= $(ORFS_RESULTS)/6_final.odb
+CLASS_SLACK_MAX ?= 100
+timing-classes:
+	mkdir -p $(BUILD)/classes
+	CLASS_PLATFORM=$(PLATFORM_OUT) CLASS_DB=$(CLASS_DB) CLASS_OUT=$(BUILD)/classes/endpoints.tsv \
+		CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) $(ROUTER) flow/timing_classes.tcl > $(BUILD)/classes/timing.log 2>&1 \
+		|| { tail -20 $(BUILD)/classes/timing.log; exit 1; }
+	grep '^timing classes:' $(BUILD)/classes/timing.log
+	python3 scripts/timing_classes.py $(BUILD)/classes/endpoints.tsv
+
 # own checks of the placed design against the floorplan and scan targets
 floorplan-check: $(ORFS_RESULTS)/3_place.def
-	PLACED_DEF=$< openroad -exit -no_init scripts/check_floorplan.tcl
+	PLACED_DEF=$< PLATFORM_DIR=$(PLATFORM_OUT) openroad -exit -no_init scripts/check_floorplan.tcl
 
 # the same check is seen to fail on spoiled copies of the placed design
 check-tests: $(ORFS_RESULTS)/3_place.def
-	tclsh tests/checks/run.tcl $< build/checks
+	tclsh tests/checks/run.tcl $< $(BUILD)/checks
 
 # equivalence of the placed netlist with the RTL
-build/pnr/$(TOP)_placed.v: $(ORFS_RESULTS)/3_place.def
-	DESIGN_DEF=$< NETLIST=$@ openroad -exit -no_init flow/write_netlist.tcl > build/pnr/write_netlist.log 2>&1
+$(BUILD)/pnr/$(TOP)_placed.v: $(ORFS_RESULTS)/3_place.def
+	DESIGN_DEF=$< NETLIST=$@ openroad -exit -no_init flow/write_netlist.tcl > $(BUILD)/pnr/write_netlist.log 2>&1
 equivalence: $(EQ_DIR)/$(TOP).pass
-$(EQ_DIR)/$(TOP).pass: build/pnr/$(TOP)_placed.v build/synth/$(TOP).v
-	$(call eq_run,$(TOP),build/pnr/$(TOP)_placed.v)
+$(EQ_DIR)/$(TOP).pass: $(BUILD)/pnr/$(TOP)_placed.v $(BUILD)/synth/$(TOP).v
+	$(call eq_run,$(TOP),$(BUILD)/pnr/$(TOP)_placed.v)
 	touch $@
 
 # the same for the final netlist, with scan, clock tree and hold buffers
-build/pnr/$(TOP)_final.v: $(ORFS_RESULTS)/6_final.gds
+$(BUILD)/pnr/$(TOP)_final.v: $(ORFS_RESULTS)/6_final.gds
 	DESIGN_DEF=$(ORFS_RESULTS)/6_final.def NETLIST=$@ openroad -exit -no_init flow/write_netlist.tcl \
-		> build/pnr/write_final_netlist.log 2>&1
+		> $(BUILD)/pnr/write_final_netlist.log 2>&1
 equivalence-final: $(EQ_DIR)/$(TOP)_final.pass
-$(EQ_DIR)/$(TOP)_final.pass: build/pnr/$(TOP)_final.v build/synth/$(TOP).v
-	$(call eq_run,$(TOP),build/pnr/$(TOP)_final.v,$(TOP)_final)
+$(EQ_DIR)/$(TOP)_final.pass: $(BUILD)/pnr/$(TOP)_final.v $(BUILD)/synth/$(TOP).v
+	$(call eq_run,$(TOP),$(BUILD)/pnr/$(TOP)_final.v,$(TOP)_final)
 	touch $@
 
 # sign-off: the function group, and the constraints and taps before routing
 function: $(MACRO_LIB)
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 bench: $(MACRO_LIB)
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
 early: $(ORFS_RESULTS)/3_place.def $(MACRO_LIB)
-	$(SIGNOFF) --early $< --out build/signoff/early
+	$(SIGNOFF) --early $< --out $(BUILD)/signoff/early
 
 # the whole sign-off of the routed design, with the hand-off views; a release
 # run passes SIGNOFF_FLAGS=--record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff: handoff $(MACRO_LIB)
 	status=0; \
-	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) 2>&1 | tee build/signoff.log || status=1; \
+	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks fourstate timing-model-check equivalence-final || status=1; \
 	exit $$status
 
@@ -178,12 +207,12 @@ UNIT_ctrl_flow := rtl/mma_sync.sv rtl/mma_reset_sync.sv rtl/mma_op_queue.sv rtl/
 	rtl/mma_readout.sv rtl/mma_regfile_bank.sv tb/models/fakeregfile_128x64.v
 UNIT_engine_mma := $(RTL) $(wildcard tb/models/*.v)
 unit-%:
-	mkdir -p build/unit/$*
+	mkdir -p $(BUILD)/unit/$*
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $*_tb \
-		-Mdir build/unit/$*/obj -o sim tb/unit/$*_tb.sv $(UNIT_$*) > build/unit/$*/build.log 2>&1 \
-		|| { tail -20 build/unit/$*/build.log; exit 1; }
-	timeout 300 build/unit/$*/obj/sim > build/unit/$*/run.log 2>&1 || { tail -20 build/unit/$*/run.log; exit 1; }
-	grep -v '^- ' build/unit/$*/run.log | tail -2
+		-Mdir $(BUILD)/unit/$*/obj -o sim tb/unit/$*_tb.sv $(UNIT_$*) > $(BUILD)/unit/$*/build.log 2>&1 \
+		|| { tail -20 $(BUILD)/unit/$*/build.log; exit 1; }
+	timeout 300 $(BUILD)/unit/$*/obj/sim > $(BUILD)/unit/$*/run.log 2>&1 || { tail -20 $(BUILD)/unit/$*/run.log; exit 1; }
+	grep -v '^- ' $(BUILD)/unit/$*/run.log | tail -2
 
 test: model-test unit
 
@@ -191,16 +220,18 @@ test: model-test unit
 IMAGE_LEFS = TECH_LEF=$(PLATFORM_OUT)/lef/asap7_tech_1x_201209.lef \
 	SC_LEF="$(wildcard $(PLATFORM_OUT)/lef/asap7sc7p5t_28_*_1x_220121a.lef)" \
 	ADDITIONAL_LEFS=$(PLATFORM_OUT)/lef/fakeregfile_128x64.lef
-picture: doc/images/placed.png doc/images/final.png
-doc/images/placed.png: $(ORFS_RESULTS)/3_place.def
-doc/images/final.png: $(ORFS_RESULTS)/6_final.gds
+# of the 800 MHz grade as placed.png and final.png, of another as placed-GRADE.png
+PICTURE_SUFFIX := $(if $(filter 800,$(GRADE)),,-$(GRADE))
+picture: doc/images/placed$(PICTURE_SUFFIX).png doc/images/final$(PICTURE_SUFFIX).png
+doc/images/placed$(PICTURE_SUFFIX).png: $(ORFS_RESULTS)/3_place.def
+doc/images/final$(PICTURE_SUFFIX).png: $(ORFS_RESULTS)/6_final.gds
 doc/images/%.png:
-	$(IMAGE_LEFS) IMAGE_DEF=$(ORFS_RESULTS)/$(if $(filter final,$*),6_final,3_place).def IMAGE_FILE=build/$*_2400.png \
-		IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > build/picture_$*.log 2>&1
-	convert build/$*_2400.png -resize 800x -colors 64 -strip $@
+	$(IMAGE_LEFS) IMAGE_DEF=$(ORFS_RESULTS)/$(if $(findstring final,$*),6_final,3_place).def IMAGE_FILE=$(BUILD)/$*_2400.png \
+		IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(BUILD)/picture_$*.log 2>&1
+	convert $(BUILD)/$*_2400.png -resize 800x -colors 64 -strip $@
 
 # what CI runs on every landing
 ci: test function place floorplan-check check-tests equivalence early
 
 clean:
-	rm -rf build/*
+	rm -rf $(BUILD)/*

@@ -1,4 +1,13 @@
-set period 1250
+# The core clock's period in ps: 1250 for the 800 MHz grade. A speed grade's build
+# and sign-off set CLK_PERIOD_PS (1066.6 for the 937.5 MHz grade); the port budgets
+# below keep their figures in ps in every grade.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set period $::env(CLK_PERIOD_PS)
+} elseif {[info exists CLK_PERIOD_PS]} {
+    set period $CLK_PERIOD_PS
+} else {
+    set period 1250
+}
 set ring_period 10000
 
 # clocks

@@ -1,13 +1,18 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 
+# speed grade and its build folder (the top Makefile sets both)
+GRADE ?= 800
+BUILD ?= build
+include $(FLOW_DIR)/grade_$(GRADE).mk
+
 export DESIGN_NAME = sangli_mma
 export PLATFORM = asap7
-export PLATFORM_DIR ?= $(PROJECT_DIR)/build/platform/asap7_m7
-export WORK_HOME ?= $(PROJECT_DIR)/build/pnr
+export PLATFORM_DIR ?= $(PROJECT_DIR)/$(BUILD)/platform/asap7_m7
+export WORK_HOME ?= $(PROJECT_DIR)/$(BUILD)/pnr
 
 # netlist and constraints
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/sangli_mma.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/$(BUILD)/synth/sangli_mma.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/sangli_mma.func.sdc
 export ASAP7_USE_VT ?= RVT LVT SLVT
 

@@ -56,7 +56,8 @@ if {[dict size $leaves] == 0} {
 }
 
 # Each register file macro gets a buffer of its own, of the same cell as the nearest leaf
-# buffer and fed from that buffer's input, so its clock arrives with that leaf's flops.
+# buffer and fed from that buffer's input, so its clock arrives with that leaf's flops
+# (or earlier, where the speed grade sets MACRO_CLOCK_LEVELS_UP and MACRO_CLOCK_BUFFER).
 # The macro clock pins load 25 fF each, too much to hang on a leaf net as they are.
 set macros {}
 foreach pin $::macro_clock_pins {
@@ -85,7 +86,30 @@ dict for {name terminals} $macros {
       set feed [$iterm getNet]
     }
   }
+  # A speed grade may clock the macros early: the feed then moves up the tree by
+  # MACRO_CLOCK_LEVELS_UP buffers, to the input of the leaf buffer's driver and so on.
+  set levels [expr {[info exists ::env(MACRO_CLOCK_LEVELS_UP)] && $::env(MACRO_CLOCK_LEVELS_UP) ne "" ?
+    $::env(MACRO_CLOCK_LEVELS_UP) : 0}]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 962 "post cts: no buffer drives [$feed getName], $level of $levels levels up from [$leaf_buffer getName]"
+    }
+    set up ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set up [$iterm getNet]
+      }
+    }
+    set feed $up
+  }
   set master [$leaf_buffer getMaster]
+  if {[info exists ::env(MACRO_CLOCK_BUFFER)] && $::env(MACRO_CLOCK_BUFFER) ne ""} {
+    set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+    if {$master eq "NULL"} {
+      utl::error FLW 963 "post cts: no cell $::env(MACRO_CLOCK_BUFFER) (MACRO_CLOCK_BUFFER)"
+    }
+  }
   set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
@@ -101,8 +125,9 @@ dict for {name terminals} $macros {
   }
   $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "post cts: %s clocked by %s beside %s (%s), %.1f um off" $name \
-    [$buffer getName] [$leaf_buffer getName] [$master getName] [expr {double($best) / [$block getDbUnitsPerMicron]}]]
+  puts [format "post cts: %s clocked by %s beside %s (%s, fed from %s, %d levels up), %.1f um off" $name \
+    [$buffer getName] [$leaf_buffer getName] [$master getName] [$feed getName] $levels \
+    [expr {double($best) / [$block getDbUnitsPerMicron]}]]
   incr index
 }
 global_connect

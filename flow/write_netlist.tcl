@@ -1,5 +1,5 @@
 # netlist of a placed or routed design, for the equivalence check
-set platform build/platform/asap7_m7
+set platform [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]/platform/asap7_m7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef

@@ -4,11 +4,13 @@
 ifndef TIMING_MODEL_MK
 TIMING_MODEL_MK := 1
 
-CHECKS_OWN ?= build/checks_own
+BUILD ?= build
+
+CHECKS_OWN ?= $(BUILD)/checks_own
 TIMING_MODEL_WORK ?= $(CHECKS_OWN)/timing_model
-TIMING_MODEL_PLATFORM ?= build/platform/asap7_m7
-TIMING_MODEL_NETLIST ?= build/pnr/results/asap7/sangli_mma/base/6_final.v
-TIMING_MODEL_VIEWS ?= build/handoff
+TIMING_MODEL_PLATFORM ?= $(BUILD)/platform/asap7_m7
+TIMING_MODEL_NETLIST ?= $(BUILD)/pnr/results/asap7/sangli_mma/base/6_final.v
+TIMING_MODEL_VIEWS ?= $(BUILD)/handoff
 TIMING_MODEL_SPEF_DIR ?= $(TIMING_MODEL_VIEWS)
 TIMING_MODEL_SDC_DIR ?= constraints
 TIMING_MODEL_MODES ?= func shift
