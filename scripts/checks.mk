@@ -4,21 +4,23 @@
 ifndef OWN_CHECKS_MK
 OWN_CHECKS_MK := 1
 
-CHECKS_OWN ?= build/checks_own
-CHECK_RESULTS ?= build/pnr/results/asap7/sangli_mma/base
+BUILD ?= build
+
+CHECKS_OWN ?= $(BUILD)/checks_own
+CHECK_RESULTS ?= $(BUILD)/pnr/results/asap7/sangli_mma/base
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
 # the final layout, or the placed one until routing has run
-CHECK_NETLIST ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.v) build/pnr/sangli_mma_placed.v)
+CHECK_NETLIST ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.v) $(BUILD)/pnr/sangli_mma_placed.v)
 CHECK_DEF ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.def) $(CHECK_RESULTS)/3_place.def)
 CHECK_SPEF ?= $(wildcard $(CHECK_RESULTS)/6_final.spef)
 CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
-SCAN_DESCRIPTION ?= build/handoff/sangli_mma.scan
+SCAN_DESCRIPTION ?= $(BUILD)/handoff/sangli_mma.scan
 
 .PHONY: own-checks scan-shift slvt-share gds-layers port-skew own-check-tests
 
-own-checks: scan-shift slvt-share gds-layers port-skew lef-check platform-check
+own-checks: scan-shift slvt-share gds-layers port-skew lef-check lef-compare platform-check
 
 scan-shift:
 	timeout 3600 python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_DESCRIPTION) --work $(CHECKS_OWN)/scan_shift
@@ -32,7 +34,8 @@ gds-layers:
 # the tool's own messages stay in the log
 port-skew:
 	mkdir -p $(CHECKS_OWN)
-	status=0; DESIGN_DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) timeout 1800 openroad -exit -no_init scripts/port_skew.tcl \
+	status=0; DESIGN_DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) PLATFORM_DIR=$(BUILD)/platform/asap7_m7 WORK=$(CHECKS_OWN)/port_skew \
+		timeout 1800 openroad -exit -no_init scripts/port_skew.tcl \
 		> $(CHECKS_OWN)/port_skew.log 2>&1 || status=$$?; \
 		grep -E '^(PASS|FAIL|port skew|clocks|parasitics| {5})' $(CHECKS_OWN)/port_skew.log || true; exit $$status
 

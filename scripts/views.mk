@@ -4,16 +4,18 @@
 ifndef VIEWS_CHECKS_MK
 VIEWS_CHECKS_MK := 1
 
+BUILD ?= build
+
 FLOW_HOME ?= /opt/orfs/flow
-CHECKS_OWN ?= build/checks_own
-LEF_VIEW ?= build/handoff/sangli_mma.lef
-LEF_DEF ?= build/pnr/results/asap7/sangli_mma/base/6_final.def
-PLATFORM_DERIVED ?= build/platform/asap7_m7
+CHECKS_OWN ?= $(BUILD)/checks_own
+LEF_VIEW ?= $(BUILD)/handoff/sangli_mma.lef
+LEF_DEF ?= $(BUILD)/pnr/results/asap7/sangli_mma/base/6_final.def
+PLATFORM_DERIVED ?= $(BUILD)/platform/asap7_m7
 PLATFORM_KIT ?= $(FLOW_HOME)/platforms/asap7
 LEF_TECH ?= $(PLATFORM_DERIVED)/lef/asap7_tech_1x_201209.lef
 NOTCH_PINS ?= doc/notch_pins.csv
 
-.PHONY: lef-check platform-check
+.PHONY: lef-check lef-compare platform-check
 
 # The tool's own messages stay in the log. A run that stops without its verdict fails.
 lef-check:
@@ -26,6 +28,11 @@ lef-check:
 	if [ $$status -ne 0 ] && ! grep -q '^lef view: .*FAIL' $(CHECKS_OWN)/lef/check.log; then \
 		echo "lef view: FAIL, stopped with exit $$status, see $(CHECKS_OWN)/lef/check.log"; fi; \
 	exit $$status
+
+# every grade drops into the chip floorplan with the abstract of the 800 MHz grade
+LEF_REFERENCE ?= doc/lef_abstract.txt
+lef-compare:
+	python3 scripts/lef_compare.py $(LEF_VIEW) $(LEF_REFERENCE)
 
 platform-check:
 	python3 scripts/check_platform.py --kit $(PLATFORM_KIT) --derived $(PLATFORM_DERIVED)

@@ -3,8 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-folder=${1:-build/checks_own/tests}
-results=build/pnr/results/asap7/sangli_mma/base
+folder=${1:-${BUILD:-build}/checks_own/tests}
+build=${BUILD:-build}
+results=$build/pnr/results/asap7/sangli_mma/base
 python_exe=${PYTHON_EXE:-python3}
 rm -rf "$folder"
 mkdir -p "$folder"
@@ -42,12 +43,12 @@ stop() {
 # so that a flow run meanwhile cannot change them.
 mkdir -p "$folder/inputs"
 netlist=${CHECK_NETLIST:-$results/6_final.v}
-[ -f "$netlist" ] || netlist=build/pnr/sangli_mma_placed.v
+[ -f "$netlist" ] || netlist=$build/pnr/sangli_mma_placed.v
 def=${CHECK_DEF:-$results/6_final.def}
 [ -f "$def" ] || def=$results/3_place.def
 spef=${CHECK_SPEF:-$results/6_final.spef}
 gds=${CHECK_GDS:-$results/6_final.gds}
-description=${SCAN_DESCRIPTION:-build/handoff/sangli_mma.scan}
+description=${SCAN_DESCRIPTION:-$build/handoff/sangli_mma.scan}
 for file in "$netlist" "$def" "$spef" "$gds" "$description"; do
   if [ -f "$file" ]; then
     cp "$file" "$folder/inputs/"
@@ -133,7 +134,7 @@ case_run gds_layers_unreadable 2 'cannot be read' $layers "$folder/gds/not_a_lay
 case_run gds_layers_no_map 2 'layer map .* is missing' $layers "$folder/gds/good.gds" --kit-map "$folder/missing.lyp"
 
 # LEF view against the layout's DEF, and spoiled copies of the view
-lef=${LEF_VIEW:-build/handoff/sangli_mma.lef}
+lef=${LEF_VIEW:-$build/handoff/sangli_mma.lef}
 [ -f "$lef" ] && cp "$lef" "$folder/inputs/" && lef=$folder/inputs/$(basename "$lef")
 python3 tests/checks/own/spoil_lef.py "$lef" "$folder/lef" > "$folder/spoil_lef.log" 2>&1 || stop "$folder/spoil_lef.log"
 lef_check() {
@@ -149,8 +150,16 @@ case_run lef_no_obstructions 1 '^FAIL obstructions do not cover the L: M1 has no
   lef_check "$folder/lef/no_obstructions.lef"
 case_run lef_no_view 2 'cannot run: no file' lef_check "$folder/missing.lef"
 
+# LEF view against the committed abstract of the 800 MHz grade, and with one pin moved
+compare="python3 scripts/lef_compare.py"
+reference=${LEF_REFERENCE:-doc/lef_abstract.txt}
+sed '0,/^ *RECT /s/^\( *RECT *[0-9.]* \)\([0-9.]*\)/\1999.9/' "$lef" > "$folder/lef/pin_moved.lef"
+case_run lef_compare_good 0 '^lef compare: PASS' $compare "$lef" "$reference"
+case_run lef_compare_pin_moved 1 '^FAIL pins that differ: clk' $compare "$folder/lef/pin_moved.lef" "$reference"
+case_run lef_compare_no_view 2 'cannot read' $compare "$folder/missing.lef" "$reference"
+
 # stack set-up against the kit, and spoiled copies of the technology LEF
-platform=${PLATFORM_DERIVED:-build/platform/asap7_m7}
+platform=${PLATFORM_DERIVED:-$build/platform/asap7_m7}
 python3 tests/checks/own/spoil_platform.py "$platform" "$folder/platform" > "$folder/spoil_platform.log" 2>&1 ||
   stop "$folder/spoil_platform.log"
 stack="python3 scripts/check_platform.py ${PLATFORM_KIT:+--kit $PLATFORM_KIT} --derived"
@@ -163,16 +172,16 @@ case_run platform_missing 2 'cannot run: .* is missing' $stack "$folder/missing_
 # Skew at the port registers, and the same with 400 ps of latency on one of
 # them. A routed layout without the flow's SPEF is extracted once.
 skew="timeout 1800 openroad -exit -no_init scripts/port_skew.tcl"
-case_run port_skew_good 0 'port skew: .*PASS' env DESIGN_DEF="$def" SPEF="$spef" WORK="$folder/skew" $skew
+case_run port_skew_good 0 'port skew: .*PASS' env DESIGN_DEF="$def" SPEF="$spef" PLATFORM_DIR="$platform" WORK="$folder/skew" $skew
 [ -n "$spef" ] || [ ! -f "$folder/skew/extracted.spef" ] || spef=$folder/skew/extracted.spef
-case_run port_skew_latency 1 '^FAIL SS op ' env DESIGN_DEF="$def" SPEF="$spef" WORK="$folder/skew" \
+case_run port_skew_latency 1 '^FAIL SS op ' env DESIGN_DEF="$def" SPEF="$spef" PLATFORM_DIR="$platform" WORK="$folder/skew" \
   EXTRA_TCL=tests/checks/own/port_skew_latency.tcl $skew
 
 # Timing model of func at SS against the block, timed once, and five spoiled
 # views: a setup constraint doubled, an output 100 ps late, a hold constraint
 # 50 ps short, a hold arc left out, and the shift view's library name.
-timing_view=${TIMING_VIEW:-build/handoff/sangli_mma_ss.lib}
-timing_spef=${TIMING_SPEF:-build/handoff/sangli_mma_ss.spef}
+timing_view=${TIMING_VIEW:-$build/handoff/sangli_mma_ss.lib}
+timing_spef=${TIMING_SPEF:-$build/handoff/sangli_mma_ss.spef}
 cp "$timing_view" "$timing_spef" "$folder/inputs/" || stop /dev/null
 timing_view=$folder/inputs/$(basename "$timing_view")
 timing_spef=$folder/inputs/$(basename "$timing_spef")
