@@ -999,6 +999,70 @@ derate. Paths into the macros are register to macro only, with 1,212 − 55 =
 delay from its launching register (55 ps of hold and 8 ps of uncertainty),
 beyond the clock skew between them.
 
+Speed grade 937.5 MHz
+~~~~~~~~~~~~~~~~~~~~~
+
+A second grade runs ``clk`` at 1.0666 ns in ``func`` for a chip that pairs
+the shader core with an LPDDR5X-7500 memory controller (937.5 MHz, with the
+fabric's 1:1 crossing). It is built from the same RTL, floorplan, pins and
+constraints, with the period set by ``CLK_PERIOD_PS`` (``make GRADE=937``).
+``shift`` and ``ring_clk`` stay at 10 ns, and the port delays keep their
+figures in ps, so every port budget shrinks by the 183.4 ps that the cycle
+loses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Budget at SS
+     - 800 MHz
+     - 937.5 MHz
+     - Note
+   * - Cycle after uncertainty
+     - 1,212 ps
+     - 1,028.6 ps
+     -
+   * - Loop logic and wires a stage
+     - about 1,030 ps
+     - about 856 ps
+     - SDFHx1 registers, 130 ps each
+   * - Register-file read after clock-to-output
+     - 972 ps
+     - 789 ps
+     - before the macros' clock offset
+   * - Op input to register
+     - 712 ps
+     - 529 ps
+     -
+   * - Operand write input to register
+     - 652 ps
+     - 469 ps
+     -
+   * - Result register to output
+     - 587 ps
+     - 404 ps
+     -
+
+The loop budget counts the scan flip-flops (SDFHx1) that replace the
+synthesized ones after the floorplan, about 130 ps of clock-to-output and
+setup each at SS: (3 × 1,028.6 − 390) / 1.05 = 2,568 ps for the three stages.
+An input that ends at a clock gate's enable has less than the table gives,
+because the gate is clocked one gate delay (19 to 33 ps) ahead of the
+flip-flops' mean arrival, from which the port delay counts, and its enable
+needs 55 to 59 ps of setup. These paths are timed as a class of their own.
+
+The macros are clocked 20 to 30 ps ahead of the collectors in this grade, so
+that the read, which keeps the 4:1 bank mux in its cycle, gains that time.
+Their input paths (register to macro only) then have about 974 ps, and their
+50 ps of hold gains the same amount.
+
+SLVT cells are spent where paths need them, the loop and its registers
+first, because at SS and 100 C an SLVT cell leaks about 40 times as much as
+an RVT one (INVx2: 77.6 nW against 1.9 nW). The cells' power scales with the
+clock by 937.5/800, and the specification's 2.5 mW a macro is taken as given
+in both grades. The drop with each macro at 2.93 mW (2.5 mW × 937.5/800) is
+stated beside it as an estimate.
+
 Sizes
 -----
 
