@@ -5,7 +5,12 @@ export CLK_PERIOD_PS = 1066.6
 # The register-file macros are clocked 20 to 30 ps ahead of the collectors, so that
 # the read, which keeps the bank mux in its cycle, gains that time. Beside its leaf
 # buffer, as in the 800 MHz grade, each macro sat six buffers deep and was clocked 90
-# to 130 ps after the collectors. Fed three buffers further up through a BUFx10, the
-# macros came 15 to 34 ps early at the clock tree of the first layout (run 20).
+# to 130 ps after the collectors (run 20). Fed three buffers further up, a BUFx10 put
+# them 6 to 17 ps ahead after routing, and a BUFx12f is about 12 ps faster there.
 export MACRO_CLOCK_LEVELS_UP = 3
-export MACRO_CLOCK_BUFFER = BUFx10_ASAP7_75t_R
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+
+# Repair after the clock tree keeps 20 ps of setup. Port budgets count from the
+# register nearest the mean clock arrival, which sign-off picks on its own
+# parasitics, and the write port's path into wr_ready came out at +5.4 ps.
+export SETUP_SLACK_MARGIN = 20

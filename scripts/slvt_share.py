@@ -14,8 +14,17 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
-verilog_instance = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
-def_component = re.compile(r"^\s*-\s+\S+\s+(\S+)", re.M)
+verilog_instance = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+def_component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)", re.M)
+
+# flip-flops by group, to show where the faster flavours went
+REGISTER = re.compile(r"^(SDF|DFF)")
+GROUPS = [
+    ("loop registers (S1, S2, acc)", re.compile(r"^\\?g_lane\[\d+\]\.u_lane\.(s1|s2|acc)_")),
+    ("other lane registers", re.compile(r"^\\?g_lane\[\d+\]\.u_lane\.")),
+    ("collector and crossbar registers", re.compile(r"^\\?u_(a_collector|b_collector|c_collector|crossbar)\.")),
+    ("other registers", re.compile(r"")),
+]
 
 
 def masters(path):
@@ -24,13 +33,14 @@ def masters(path):
         section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
         if not section:
             raise ValueError("no COMPONENTS section")
-        found = def_component.findall(section.group(2))
+        found = [(master, name.replace("\\", "")) for name, master in def_component.findall(section.group(2))]
         if len(found) != int(section.group(1)):
             raise ValueError(f"COMPONENTS states {section.group(1)} and holds {len(found)}")
         return found
     if not re.search(r"^\s*module\s+\S+", text, re.M):
         raise ValueError("no module")
-    return [name for name in verilog_instance.findall(text) if name not in ("module", "input", "output", "wire")]
+    return [(master, name) for master, name in verilog_instance.findall(text)
+            if master not in ("module", "input", "output", "wire")]
 
 
 def main():
@@ -48,9 +58,10 @@ def main():
         return 2
 
     counts = {flavour: 0 for flavour in FLAVOURS}
+    registers = {group: {flavour: 0 for flavour in FLAVOURS} for group, _ in GROUPS}
     physical = 0
     other = 0
-    for master in found:
+    for master, name in found:
         match = STANDARD.search(master)
         if not match:
             other += 1
@@ -58,6 +69,9 @@ def main():
             physical += 1
         else:
             counts[match.group(1)] += 1
+            if REGISTER.match(master):
+                group = next(group for group, pattern in GROUPS if pattern.match(name))
+                registers[group][match.group(1)] += 1
     total = sum(counts.values())
     if total == 0:
         print("slvt share: no standard cell found")
@@ -68,6 +82,8 @@ def main():
     for flavour, name in FLAVOURS.items():
         print(f"  {name:5s} {counts[flavour]:8d}  {100.0 * counts[flavour] / total:5.1f}%")
     print(f"  {total} standard cells counted, {physical} tap, fill and decap cells and {other} others left out")
+    for group, flavours in registers.items():
+        print(f"  {group}: " + ", ".join(f"{FLAVOURS[flavour]} {count}" for flavour, count in flavours.items()))
     verdict = "PASS" if share <= options.limit else "FAIL"
     print(f"slvt share: {share:.1f}% against at most {options.limit:g}%: {verdict}")
     return 0 if verdict == "PASS" else 1
