@@ -230,8 +230,9 @@ doc/images/%.png:
 		IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(BUILD)/picture_$*.log 2>&1
 	convert $(BUILD)/$*_2400.png -resize 800x -colors 64 -strip $@
 
-# what CI runs on every landing
+# what CI runs on every landing, with the 937.5 MHz grade's placement and early sign-off
 ci: test function place floorplan-check check-tests equivalence early
+	$(MAKE) --no-print-directory GRADE=937 place early
 
 clean:
 	rm -rf $(BUILD)/*
