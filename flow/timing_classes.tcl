@@ -81,3 +81,14 @@ foreach inst [lsort [lmap cell [get_cells -filter "ref_name == fakeregfile_128x6
     }
   }
 }
+
+# inputs that end at a clock gate's enable, which the port budgets would overstate
+set enables [get_pins -of_objects [get_cells * -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+set inputs [lmap port [all_inputs] { expr {[get_name $port] in {clk ring_clk} ? [continue] : $port} }]
+set paths [find_timing_paths -path_delay max -from $inputs -to $enables -group_path_count 1000 -endpoint_path_count 1]
+puts [format "timing classes: %d of %d inputs reach some of the %d clock-gate enables" \
+  [llength [lsort -unique [lmap path $paths { get_full_name [get_property $path startpoint] }]]] [llength $inputs] [llength $enables]]
+foreach path $paths {
+  puts [format "timing classes: input to gate enable %s -> %s, slack %.1f ps" [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}

@@ -17,6 +17,10 @@ synth = "$netlist"
 def = "$results/$stage.def"
 gds = "$results/$stage.gds"
 
+# the workload's activity at the grade's clock
+[power]
+workload = "test=workload +period_ns=1.0666"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sangli_mma.func.sdc"]
