@@ -249,3 +249,71 @@ to the CD row, the port paths, the M6 share (21.5%), hold at the macros and
 the spread of clock sinks. The reviewer did not read layouts, logs or
 sign-off reports, the notch's own power plan, skew figures, FF hold or the
 scan stitching.
+
+Speed grade 937.5 MHz
+---------------------
+
+The plan's section for the 937.5 MHz grade was read against its budgets
+before the grade was built. Its arithmetic was found right, and four
+findings concern what the figures left out. Each is answered by the runs
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - Synthesis turns register enables of 8 bits or more into clock gates.
+       An input that ends at a gate's enable has 60 to 85 ps less than its
+       port budget, because the gate is clocked ahead of the flip-flops'
+       mean arrival and needs 55 to 59 ps of setup (``rd_ready`` about
+       320 ps, not 404).
+     - high
+     - Gate enables are a timing class of their own, at the ports and
+       inside the block. A port term that does not close is registered
+       ahead of the gates.
+     - Runs 19 and 20 (``make timing-classes``): no input reaches any of the
+       1,162 gate enables, since every enable comes from a register, and
+       the gate enables keep +146.6 ps (release 1.1 at the new period) and
+       +217.1 ps (the grade). Sign-off's port slack items of run 21.
+     - covered
+   * - G2
+     - The macros are clocked 20 to 30 ps after the registers that they
+       feed, so the read has about 764 ps, not 789, and the bank mux has to
+       stay in the read's cycle.
+     - high
+     - The grade clocks the macros ahead of the collectors. Their input
+       paths (register to macro) have the time to spare and gain hold
+       margin.
+     - Run 19: release 1.1's macros were 89 to 118 ps late. Run 20: the
+       grade's macros are 21 to 37 ps ahead after routing; the read paths
+       keep +275.9 ps and the macro inputs +179.1 ps. Sign-off, run 21.
+     - covered
+   * - G3
+     - After the scan swap the loop registers are SDFHx1, about 130 ps of
+       clock-to-output and setup at SS, so the loop has about 856 ps a
+       stage, not 875.
+     - medium
+     - Budget with scan flip-flops (the specification, section "Speed grade
+       937.5 MHz"). The loop has first claim on SLVT, and work that depends
+       only on the products may move ahead of the loop.
+     - Run 19: the loop's worst path read -157.8 ps at the new period.
+       Run 20: +36.8 ps after synthesis and layout at the new period, with
+       435 of the 1,848 loop registers in LVT or SLVT and no RTL change.
+       Sign-off's lane paths, run 21.
+     - covered
+   * - G4
+     - Power and IR were scaled by the clock alone, without the SLVT
+       cells' leakage, and the 2.93 mW case of the macros had no source.
+     - medium
+     - SLVT only where paths need it. The 2.93 mW case is taken from
+       sign-off's IR check on a study configuration, as an estimate.
+     - Run 21: the grade's sign-off power and IR at 2.5 mW a macro, and the
+       study at 2.93 mW a macro; SLVT 5.5% of the cells.
+     - covered
