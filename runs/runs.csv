@@ -17,3 +17,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 16-mutant-draws,b2e9845,signoff mutants,,,,,,,,"seven draws (default, seeds 1-5, 7) with the extended testbench: all bars pass; 15 survivors left, each with a written reason"
 17-signoff-pass,b2e9845,signoff,+58.4,0,+10.8,0,0,9224.4,52316,"make signoff from a clean clone with --record: SIGNOFF PASS, 27 passed (lock not applicable there), own checks and final-netlist equivalence pass; IR 1.38% / 1.41%; power 33.2 mW"
 18-release,b2e9845,signoff --release,+58.4,0,+10.8,0,0,9224.4,52316,"release run on the build of run 17: SIGNOFF PASS, 29 passed, lock compared, record within 2%; drc with seeds 1-3 clean, 141 of 294 windows with the default draw"
+19-grade-gap,b2e9845 (layout of run 17),timing at 1.0666 ns,-157.8,-33556.2,,,,9224.4,52316,"release 1.1's routed database timed at SS with clk at 1.0666 ns: 546 endpoints fail, 435 in the accumulator loop, 50 in the P stage, 49 on ports, 9 at macro inputs; macros clocked 89 to 118 ps after the collectors"
+20-grade-layout,18ecccd,937.5 MHz route,+36.8,0,+12.0,0,0,,50863,"three layouts of the 937.5 MHz grade (flow timing): macro clock beside the leaf (+21.6 ps, macros 92-134 ps late), three buffers up through a BUFx10 (+5.4 ps, 6-17 ps early), through a BUFx12f with 20 ps setup margin (+36.8 ps, 21-37 ps early); no RTL change; SLVT 5.5%"
