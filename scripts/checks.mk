@@ -23,13 +23,15 @@ SCAN_DESCRIPTION ?= $(BUILD)/handoff/sangli_mma.scan
 own-checks: scan-shift slvt-share gds-layers port-skew lef-check lef-compare platform-check
 
 scan-shift:
-	timeout 3600 python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_DESCRIPTION) --work $(CHECKS_OWN)/scan_shift
+	timeout 3600 python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(SCAN_DESCRIPTION) --work $(CHECKS_OWN)/scan_shift \
+		--platform $(BUILD)/platform/asap7_m7
 
 slvt-share:
 	python3 scripts/slvt_share.py $(CHECK_NETLIST)
 
 gds-layers:
-	timeout 600 $(PYTHON_EXE) scripts/gds_layers.py $(CHECK_GDS) --outline $(CHECK_DEF)
+	timeout 600 $(PYTHON_EXE) scripts/gds_layers.py $(CHECK_GDS) --outline $(CHECK_DEF) \
+		--platform-map $(BUILD)/platform/asap7_m7/KLayout/asap7.lyp
 
 # the tool's own messages stay in the log
 port-skew:

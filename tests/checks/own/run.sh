@@ -79,7 +79,7 @@ else
 fi
 python3 tests/checks/own/spoil_chains.py "$chained" "$description" "$folder" > "$folder/spoil.log" 2>&1 ||
   stop "$folder/spoil.log"
-scan="python3 scripts/scan_shift.py --work $folder/scan"
+scan="python3 scripts/scan_shift.py --work $folder/scan --platform $build/platform/asap7_m7"
 case_run scan_shift_good 0 '^16 passed, 0 failed' $scan --netlist "$chained" --chains "$description"
 case_run scan_shift_swapped_links 1 '^FAIL chain  1 ' $scan --netlist "$folder/swapped_links.v" --chains "$description"
 case_run scan_shift_si_reconnected 1 '^FAIL chain  5 ' $scan --netlist "$folder/si_reconnected.v" --chains "$description"
@@ -121,7 +121,7 @@ case_run equivalence_gate_changed nonzero '^equivalence: FAIL \(exit 1\)' $equiv
 
 # layers of the GDS
 "$python_exe" tests/checks/own/make_gds.py "$folder/gds" > "$folder/make_gds.log" 2>&1 || stop "$folder/make_gds.log"
-layers="timeout 600 $python_exe scripts/gds_layers.py"
+layers="timeout 600 $python_exe scripts/gds_layers.py --platform-map $build/platform/asap7_m7/KLayout/asap7.lyp"
 case_run gds_layers_good 0 'gds layers: PASS' $layers "$folder/gds/good.gds"
 if [ -f "$gds" ]; then
   case_run gds_layers_final 0 'gds layers: PASS' $layers "$gds" --outline "$def"
