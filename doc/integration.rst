@@ -73,15 +73,16 @@ edge are required and not a spare.
      - 2.5%, 15.75 mV
      - the specification
    * - Block's drop from its M7 pins, VDD / VSS
-     - 1.38% / 1.41%
-     - sign-off, run 17
+     - 1.38% / 1.41% (1.56% / 1.57% in the 937.5 MHz grade)
+     - sign-off, run 21
    * - Left for the chip grid down to the pins
      - about 1.1%
      - difference
 
 The register-file macros are taken at 2.5 mW each, an estimate, since they
 carry no power data. The block draws 33.2 mW in all at SS on the sustained
-workload (run 17), 20 mW of it in the macros.
+workload (run 21), 20 mW of it in the macros, and 35.3 mW in the 937.5 MHz
+grade.
 
 Clocks and resets
 -----------------
@@ -93,7 +94,8 @@ Clocks and resets
    * - Pin
      - Requirement
    * - ``clk``
-     - 800 MHz in functional operation, 100 MHz for scan shift.
+     - 800 MHz in functional operation (937.5 MHz in that grade), 100 MHz
+       for scan shift.
    * - ``ring_clk``
      - 100 MHz, asynchronous to ``clk``. It must run whenever the core runs.
    * - ``rst_n``
@@ -105,8 +107,9 @@ Clocks and resets
 
 The port budgets count from the mean clock arrival at each port group's
 registers, which the parent's clock must allow for. The project's own skew
-check measured these insertions on the routed block (run 17), from the clock
-pin to the registers' clock pins.
+check measured these insertions on the routed block of the 800 MHz grade
+(run 21), from the clock pin to the registers' clock pins. The 937.5 MHz
+grade's are in "Speed grades".
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +277,8 @@ small top that holds the block as its view, under the block's port budgets,
 and compares every port's setup and hold slack with the routed block's own
 timing at the same corner. The model may be at most 2 ps more optimistic and
 at most 25 ps more pessimistic than the block. The largest difference seen was
-17.8 ps pessimistic at SS (run 17).
+17.8 ps pessimistic at SS (800 MHz grade, run 21) and 7.3 ps pessimistic at
+SS (937.5 MHz grade, run 21).
 
 The views leave out the paths inside the block, the crossings between ``clk``
 and ``ring_clk``, the bound on the reset pins (a setup arc cannot state it,
@@ -284,13 +288,97 @@ checks, the pulse widths of ``ring_clk`` in the shift mode and crosstalk.
 each mode's constraints do. Every figure through a register-file macro rests
 on its typical view derated by 10% and is an estimate.
 
+Speed grades
+------------
+
+The block is delivered in two grades, built from the same RTL, floorplan and
+constraints: 800 MHz (``make``, views in ``build/handoff``) and 937.5 MHz
+(``make GRADE=937``, views in ``build-937/handoff``, with the same file
+names). The grades drop into the same chip floorplan with the same LEF
+abstract: ``make lef-compare`` holds each grade's LEF to the committed
+summary of the 800 MHz grade's outline, pins and layers
+(``doc/lef_abstract.txt``). What differs for the integrator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - 800 MHz
+     - 937.5 MHz
+   * - ``clk`` in functional operation
+     - 1.25 ns
+     - 1.0666 ns
+   * - ``clk`` for scan shift, ``ring_clk``
+     - 10 ns
+     - 10 ns
+   * - Port delays (see "Ports and budgets")
+     - the same figures in ns
+     - the same figures in ns, so the chip has the same time outside the
+       block at either clock
+   * - Liberty, SDC, netlist, SPEF, GDS, STIL
+     - from the 800 MHz build
+     - from the grade's own build; the timing views carry the grade's clock
+       tree and cells, and the SDC its period
+   * - Mean clock insertion at SS, ``clk`` registers
+     - 256.7 to 258.7 ps (port groups of ``op``, ``wr`` and ``rd``)
+     - 273.4 to 274.9 ps
+   * - Power, sustained workload, SS
+     - 33.2 mW
+     - 35.3 mW
+   * - Static IR drop from the block's pins, VDD / VSS
+     - 1.38% / 1.41%
+     - 1.56% / 1.57%, and 1.66% / 1.65% with the macros at 2.93 mW (an estimate)
+
+The 937.5 MHz grade's port registers, measured as in "Clocks and resets"
+(run 21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Clock
+     - Registers
+     - Mean insertion at SS
+     - Mean insertion at FF
+     - Spread about the mean, SS
+   * - ``op_*``
+     - ``clk``
+     - 98
+     - 273.4 ps
+     - 137.6 ps
+     - -8.1 / +4.8 ps
+   * - ``wr_*``
+     - ``clk``
+     - 1,117
+     - 273.7 ps
+     - 139.2 ps
+     - -8.1 / +6.4 ps
+   * - ``rd_*``
+     - ``clk``
+     - 270
+     - 274.9 ps
+     - 146.8 ps
+     - -8.6 / +4.2 ps
+   * - ``ring_*``
+     - ``ring_clk``
+     - 25
+     - 80.0 ps
+     - 41.7 ps
+     - -0.9 / +0.6 ps
+
+In the 937.5 MHz grade the register-file macros are clocked 20 to 40 ps ahead
+of the collectors that take their read data, which the timing views already
+hold. The chip's grid must serve the grade's higher current with the same
+joins as in "Supply".
+
 Open items
 ----------
 
-The block is signed off: the whole sign-off run from a clean checkout gave
-SIGNOFF PASS (run 17), and so did the release run (run 18). Hold is at least
-10 ps at every corner in both modes inside the block, port paths at least
-17.6 ps at FF, so no input needs flat timing at the parent for hold. What
+Both grades are signed off: the whole sign-off run of each from a clean
+checkout gave SIGNOFF PASS (run 21), and so did the release runs (run 22).
+Hold is at least 10 ps at every corner in both modes inside the block, in
+either grade, so no input needs flat timing at the parent for hold. What
 stays with the parent:
 
 * the supply joins on the notch edge (see "Supply");

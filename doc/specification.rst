@@ -1143,6 +1143,12 @@ enables of 8 bits or more into clock gates, and kept the outline: the flow
 takes the frozen width (``OUTLINE_WIDTH``) in place of one computed from the
 netlist, which has 25% fewer cells with the gates.
 
+The 937.5 MHz grade needed no RTL change either. Release 1.1's layout timed at
+1.0666 ns failed in the accumulator loop, the P stage, the ports, the macro
+inputs and control (run 19), and synthesis at the new period with the flow's
+sizing and threshold choice closed every one of these classes (run 20), so
+the loop keeps its three registers and its arithmetic as they are.
+
 Measured figures
 ----------------
 

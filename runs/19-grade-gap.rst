@@ -6,9 +6,11 @@ Before the 937.5 MHz grade was synthesized, the routed database of release 1.1
 ``clk`` at 1066.6 ps and every other constraint unchanged, on parasitics
 extracted from its wires. ``flow/timing_classes.tcl`` lists the worst path to
 every endpoint under 300 ps of slack, and ``scripts/timing_classes.py`` sorts
-the endpoints into the classes of the specification's budgets. The command was
-``make GRADE=937 timing-classes CLASS_DB=.../6_final.odb CLASS_SLACK_MAX=300``
-on the release build.
+the endpoints into the classes of the specification's budgets. The script ran
+in the router's session on the release build, once extracting parasitics
+(endpoints under 100 ps) and once on the SPEF so written (under 300 ps, the
+table below); ``make GRADE=937 timing-classes CLASS_DB=PATH`` runs the same
+steps.
 
 ::
 
