@@ -14,10 +14,10 @@ TOP := sangli_mma
 GRADE ?= 800
 ifeq ($(GRADE),800)
 BUILD := build
-NAME := $(TOP)
+VARIANT :=
 else ifeq ($(GRADE),937)
 BUILD := build-937
-NAME := $(TOP)-937
+VARIANT := -937
 else
 $(error GRADE is 800 or 937, not '$(GRADE)')
 endif
@@ -33,7 +33,9 @@ include tools/flow.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 FLOW_SCRIPTS := $(filter-out flow/view_% flow/timing_classes.tcl,$(sort $(wildcard flow/*.tcl))) flow/config.mk $(GRADE_MK) doc/notch_pins.csv
-SIGNOFF := signoff run signoff/$(NAME).toml
+# one sign-off configuration for both grades; the variant names the grade's level
+# (sangli_mma or sangli_mma-937) and its settings file
+SIGNOFF := signoff run signoff/$(TOP).toml $(if $(VARIANT),-D variant=$(VARIANT))
 
 ORFS_RESULTS := $(BUILD)/pnr/results/asap7/$(TOP)/base
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

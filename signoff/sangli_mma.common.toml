@@ -1,7 +1,7 @@
 # Sangli-MMA sign-off settings that every speed grade shares: the register-file
 # macro, inserted scan ports, clock-domain crossings and the seven-metal platform.
-# Each grade's configuration includes this file and sets the variable 'build' to
-# its own build folder.
+# signoff/sangli_mma.toml includes this file for both grades, and so does the
+# study configuration; each sets the variable 'build' to its grade's build folder.
 
 # the kit ships a model with other ports, so the project's own stands in; its
 # Liberty is the kit's with the placeholder power tables taken out

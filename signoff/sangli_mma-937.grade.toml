@@ -1,0 +1,22 @@
+# 937.5 MHz grade (make GRADE=937, signoff run signoff/sangli_mma.toml -D variant=-937):
+# the same level, limits and shared settings, built into build-937/. The func mode
+# times clk at 1.0666 ns; the locked limits give only the longest period, so the goal
+# below holds the grade's. Included by signoff/sangli_mma.toml.
+
+# the workload's activity at the grade's clock
+[power]
+workload = "test=workload +period_ns=1.0666"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sangli_mma.func.sdc"]
+vars = { CLK_PERIOD_PS = "1066.6" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sangli_mma.shift.sdc"]
+
+# the grade's period of clk in the func mode
+[[goal]]
+figure = "period_clk_ns"
+max = 1.0666

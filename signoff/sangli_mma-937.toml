@@ -1,36 +1,0 @@
-# 937.5 MHz grade (make GRADE=937): the same level, limits and shared settings, built
-# into build-937/. The func mode times clk at 1.0666 ns; the locked limits give only the
-# longest period, so the goal below holds the grade's.
-include = ["signoff/sangli_mma.limits.toml", "signoff/sangli_mma.common.toml"]
-name = "sangli_mma-937"
-design = "design.json"
-
-# the layout stage that is judged; 3_place for an early look
-[vars]
-build = "build-937"
-stage = "6_final"
-results = "$build/pnr/results/asap7/sangli_mma/base"
-netlist = "$build/synth/sangli_mma.v"
-
-[files]
-synth = "$netlist"
-def = "$results/$stage.def"
-gds = "$results/$stage.gds"
-
-# the workload's activity at the grade's clock
-[power]
-workload = "test=workload +period_ns=1.0666"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sangli_mma.func.sdc"]
-vars = { CLK_PERIOD_PS = "1066.6" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sangli_mma.shift.sdc"]
-
-# the grade's period of clk in the func mode
-[[goal]]
-figure = "period_clk_ns"
-max = 1.0666
