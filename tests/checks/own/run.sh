@@ -187,7 +187,7 @@ timing_view=$folder/inputs/$(basename "$timing_view")
 timing_spef=$folder/inputs/$(basename "$timing_spef")
 python3 tests/checks/own/spoil_timing_model.py "$timing_view" "$folder/timing" > "$folder/spoil_timing.log" 2>&1 ||
   stop "$folder/spoil_timing.log"
-timing="MODEL_CORNER=ss MODEL_SDC=constraints/sangli_mma.func.sdc"
+timing="MODEL_CORNER=ss MODEL_SDC=constraints/sangli_mma.func.sdc MODEL_PLATFORM=$platform"
 case_run timing_model_block 0 'block timed' env $timing MODEL_ROLE=block MODEL_NETLIST="$netlist" \
   MODEL_SPEF="$timing_spef" MODEL_OUT="$folder/timing/block.slack" \
   timeout 1800 openroad -exit -no_init scripts/check_timing_model.tcl
