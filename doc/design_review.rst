@@ -253,8 +253,8 @@ scan stitching.
 Speed grade 937.5 MHz
 ---------------------
 
-The plan's section for the 937.5 MHz grade was read against its budgets
-before the grade was built. Its arithmetic was found right, and four
+The architecture plan's section "Speed grade 937.5 MHz" was read against
+its budgets before the grade was built. Its arithmetic was found right, and four
 findings concern what the figures left out. Each is answered by the runs
 named.
 

@@ -1,5 +1,177 @@
+Release notes
+=============
+
+Release 1.2
+-----------
+
+Release 1.2 of Sangli-MMA is the block in two speed grades, 800 MHz and
+937.5 MHz, as built by ``make signoff`` and ``make GRADE=937 signoff`` from
+clean checkouts of commit 468b472 with ``SIGNOFF_FLAGS=--record`` (run 21
+in ``runs/``). Each gave SIGNOFF PASS with 28 checks passed and passed the
+project's own checks, the equivalence proof of the final netlist among them,
+and CI passed on a clean clone of that commit.
+The release run of each grade on that build (run 22) gave SIGNOFF PASS. The
+800 MHz grade is the default build, and its layout and figures are those of
+release 1.1. Every figure below comes from run 21.
+
+Contents
+~~~~~~~~
+
+The release holds the RTL frozen at commit f9c9c92, the testbench and
+reference model, the constraints of the ``func`` and ``shift`` modes, the
+synthesis, floorplan, grid, scan, clock tree, routing and ECO scripts, the
+grade settings (``flow/grade_800.mk``, ``flow/grade_937.mk``), and for each
+grade the hand-off views that ``make handoff`` builds (see
+:doc:`integration`, sections "Hand-off views" and "Speed grades"): the GDS,
+the LEF abstract of the L, Liberty of both modes at SS and FF, the netlist,
+SPEF, the SDC of both modes, the STIL scan chains and the stack set-up
+script. Both grades have the same LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Limit
+     - Release 1.1
+     - 1.2, 800 MHz
+     - 1.2, 937.5 MHz
+   * - Setup, SS, func
+     - no negative slack
+     - +58.4 ps at 1.25 ns
+     - +58.4 ps at 1.25 ns
+     - +52.3 ps at 1.0666 ns
+   * - Hold, both modes, FF / TT / SS
+     - no negative slack
+     - +10.8 / +21.2 / +32.9 ps
+     - +10.8 / +21.2 / +32.9 ps
+     - +10.7 / +15.5 / +18.8 ps
+   * - Sustained tile interval
+     - at most 264 cycles
+     - 264 cycles
+     - 264 cycles
+     - 264 cycles
+   * - SLVT share
+     - at most 32%
+     - 3.7%
+     - 3.7%
+     - 5.5%
+   * - Static IR drop, VDD / VSS
+     - at most 2.5%
+     - 1.38% / 1.41%
+     - 1.38% / 1.41%
+     - 1.56% / 1.57%
+   * - Power, sustained workload, SS
+     - none stated
+     - 33.2 mW
+     - 33.2 mW
+     - 35.3 mW
+   * - Cells, synthesized / placed
+     - ceiling 100,000
+     - 42,319 / 52,316
+     - 42,319 / 52,316
+     - 42,020 / 50,863
+   * - Cell area
+     - none stated
+     - 9,224.4 µm²
+     - 9,224.4 µm²
+     - 9,124.4 µm²
+   * - Wire length
+     - none stated
+     - 345,058 µm
+     - 345,058 µm
+     - 330,086 µm
+   * - Outline
+     - at most 28,494 µm²
+     - 206.928 µm x 137.700 µm
+     - the same
+     - the same
+
+The macros are taken at 2.5 mW each in both grades, as the specification
+gives them. With each at 2.93 mW (2.5 mW × 937.5/800) the 937.5 MHz grade
+draws 38.7 mW and drops 1.66% on VDD and 1.65% on VSS, an estimate from
+sign-off's IR check on a study configuration
+(``signoff/sangli_mma-937-macro293.toml``, run 21).
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, the outline, the pins and the macro placement did not change. The
+937.5 MHz grade takes ``clk`` at 1.0666 ns in ``func`` from the same
+constraints (``CLK_PERIOD_PS``), is synthesized at that period and laid out
+on the same floorplan, and is signed off as ``sangli_mma-937``, a variant
+of the level's sign-off configuration (``signoff/sangli_mma.toml`` with
+``-D variant=-937``), which includes the locked limits for both grades and
+holds the grade's period by a goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Change and coverage
+   * - Release 1.1's layout at 1.0666 ns: -157.8 ps, 546 endpoints failing
+     - Sorted by class (run 19): the accumulator loop (435) and the P stage
+       (50) dominate. Synthesis at the new period and the flow's sizing and
+       threshold choice closed every class without an RTL change (run 20).
+   * - Macros clocked 89 to 118 ps after the collectors (review G2)
+     - The grade feeds each macro's clock buffer three buffers up the tree,
+       through a BUFx12f. The macros now come 21 to 37 ps ahead of the
+       collectors (run 20).
+   * - Inputs ending at clock-gate enables (review G1)
+     - No input reaches any of the 1,162 gate enables; every enable comes
+       from a register, and they keep +217.1 ps (run 20).
+   * - Power and IR with SLVT leakage (review G4)
+     - SLVT is 5.5% of the cells, the loop registers first (435 of 1,848 in
+       LVT or SLVT). Leakage rose from 0.29 to 0.42 mW, and the cells' power
+       from 13.2 to 15.3 mW.
+   * - Own checks for a second grade
+     - ``make lef-compare`` holds each grade's LEF to the committed summary
+       of the 800 MHz grade's, and is shown failing on a moved pin
+       (``make own-check-tests``). ``make slvt-share`` counts flip-flop
+       flavours by group.
+   * - CI
+     - ``.ci/run`` also places the 937.5 MHz grade and runs its early
+       sign-off.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/sangli_mma.toml --release`` and the same with
+``-D variant=-937`` ran once each on the builds of run 21, from the same
+clean clones of commit 468b472 beside the locked limits, with
+runs/signoff.csv as run 21 wrote it (run 22). Their verdicts, as printed:
+
+::
+
+   SIGNOFF PASS sangli_mma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sangli_mma-937: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In each the lock check compared the locked files and pending rows and found
+the locked limits included, the record check held the figures within 2%,
+and the default mutant draw left the same survivor as release 1.1's (105).
+The drc check ran on its default draw of 59 windows in each grade, with no
+violation. Commit 5073389 after the release commit mends only the own-check
+test script (the timing-model cases take the grade's platform folder); with
+it, ``make own-check-tests`` passed on both builds (run 22).
+
+Open items and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No check of either grade's sign-off run is open, and signoff/pending is
+empty. The items of release 1.1 below stand for both grades. In the
+937.5 MHz grade two of the eight macros are clocked a little more than 30 ps
+ahead of their collectors (``u_bank_ab_0`` at 36.9 ps and ``u_bank_cd_0`` at
+32.5 ps, in the flow's timing), against the 20 to 30 ps aimed at; their
+read and input paths keep +275.9 ps and +179.1 ps. The macros' 2.93 mW case
+is an estimate. The grade's drc ran on the default draw of windows only, and
+the seven mutant draws of run 16 were not run again for it, since the RTL
+and the sign-off bench did not change. The flow's own extraction reads the
+grade's loop about 20 ps worse than sign-off does (+36.8 ps against more
+than +56.6 ps).
+
 Release 1.1
-===========
+-----------
 
 Release 1.1 of Sangli-MMA is the block as built by ``make signoff`` from a
 clean checkout of commit b2e9845 (run 17 in ``runs/``), which gave SIGNOFF
@@ -9,7 +181,7 @@ PASS with 29 checks passed. Every figure below comes from run 17.
 Release 1.0 (runs 12 and 13) keeps its figures in ``runs/``.
 
 Contents
---------
+~~~~~~~~
 
 The release holds the RTL frozen at commit f9c9c92, the testbench and
 reference model, the constraints of the ``func`` and ``shift`` modes, the
@@ -57,7 +229,7 @@ stack set-up script.
      - the same, L of 23,343 µm²
 
 Changes since release 1.0
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL and the outline did not change. The findings below were worked at
 their cause, and each is covered by the run or test named.
@@ -105,7 +277,7 @@ their cause, and each is covered by the run or test named.
        294 windows with the default draw, no violation (run 18).
 
 Release run
------------
+~~~~~~~~~~~
 
 ``signoff run signoff/sangli_mma.toml --release`` ran once on the build of
 run 17 (run 18), with runs/signoff.csv as run 17 wrote it. Its verdict, as printed:
@@ -123,7 +295,7 @@ it, and its lock check was not applicable. The drc check ran again with seeds
 the default draw they covered 141 of the die's 294 windows (run 18).
 
 Open items and estimates
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 No check of the sign-off run is open, and signoff/pending is empty. The
 following stand as they are.

@@ -19,3 +19,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 18-release,b2e9845,signoff --release,+58.4,0,+10.8,0,0,9224.4,52316,"release run on the build of run 17: SIGNOFF PASS, 29 passed, lock compared, record within 2%; drc with seeds 1-3 clean, 141 of 294 windows with the default draw"
 19-grade-gap,b2e9845 (layout of run 17),timing at 1.0666 ns,-157.8,-33556.2,,,,9224.4,52316,"release 1.1's routed database timed at SS with clk at 1.0666 ns: 546 endpoints fail, 435 in the accumulator loop, 50 in the P stage, 49 on ports, 9 at macro inputs; macros clocked 89 to 118 ps after the collectors"
 20-grade-layout,18ecccd,937.5 MHz route,+36.8,0,+12.0,0,0,,50863,"three layouts of the 937.5 MHz grade (flow timing): macro clock beside the leaf (+21.6 ps, macros 92-134 ps late), three buffers up through a BUFx10 (+5.4 ps, 6-17 ps early), through a BUFx12f with 20 ps setup margin (+36.8 ps, 21-37 ps early); no RTL change; SLVT 5.5%"
+21-signoff-two-grades,468b472,signoff (800 MHz),+58.4,0,+10.8,0,0,9224.4,52316,"make signoff from a clean clone with --record: SIGNOFF PASS, 28 passed, lock compared, own checks and final-netlist equivalence pass; final DEF byte for byte release 1.1's; signoff.csv unchanged"
+21-signoff-two-grades,468b472,signoff GRADE=937,+52.3,0,+10.7,0,0,9124.4,50863,"make GRADE=937 signoff from a clean clone with --record: SIGNOFF PASS as sangli_mma-937, 28 passed, lock compared, period goal 1.0666 ns held, own checks pass; hold func +10.8, shift +10.7 at FF; IR 1.56% / 1.57%; 35.3 mW; SLVT 5.5%"
+22-release-two-grades,468b472,signoff --release (800 MHz),+58.4,0,+10.8,0,0,9224.4,52316,"release run on the build of run 21: SIGNOFF PASS, 29 passed, lock compared, record within 2%; mutant survivor 105; own-check tests 47 of 47 with the script of 5073389; CI 9 of 9 on a clean clone of 468b472"
+22-release-two-grades,468b472,signoff --release GRADE=937,+52.3,0,+10.7,0,0,9124.4,50863,"release run of sangli_mma-937 on the build of run 21: SIGNOFF PASS, 29 passed, lock compared, period goal held, record within 2%; mutant survivor 105; own-check tests 47 of 47 with the script of 5073389"
