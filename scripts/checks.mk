@@ -17,6 +17,9 @@ CHECK_DEF ?= $(firstword $(wildcard $(CHECK_RESULTS)/6_final.def) $(CHECK_RESULT
 CHECK_SPEF ?= $(wildcard $(CHECK_RESULTS)/6_final.spef)
 CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
 SCAN_DESCRIPTION ?= $(BUILD)/handoff/sangli_mma.scan
+# each port group's mean clock insertion is held within 10 ps of these figures
+GRADE ?= 800
+INSERTION_REFERENCE ?= doc/port_insertion.csv
 
 .PHONY: own-checks scan-shift slvt-share gds-layers port-skew own-check-tests
 
@@ -37,9 +40,10 @@ gds-layers:
 port-skew:
 	mkdir -p $(CHECKS_OWN)
 	status=0; DESIGN_DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) PLATFORM_DIR=$(BUILD)/platform/asap7_m7 WORK=$(CHECKS_OWN)/port_skew \
+		INSERTION_REFERENCE=$(INSERTION_REFERENCE) INSERTION_GRADE=$(GRADE) \
 		timeout 1800 openroad -exit -no_init scripts/port_skew.tcl \
 		> $(CHECKS_OWN)/port_skew.log 2>&1 || status=$$?; \
-		grep -E '^(PASS|FAIL|port skew|clocks|parasitics| {5})' $(CHECKS_OWN)/port_skew.log || true; exit $$status
+		grep -E '^(PASS|FAIL|port skew|clocks|parasitics|insertion reference| {5})' $(CHECKS_OWN)/port_skew.log || true; exit $$status
 
 # every check above, and the four-state one, shown failing on spoiled inputs
 own-check-tests:
@@ -49,7 +53,8 @@ own-check-tests:
 		timeout 5400 bash tests/checks/own/run.sh $(CHECKS_OWN)/tests
 
 # The platform's cell models exist only for RVT. The other flavours are the
-# same models under their own names, and the clock gate comes with the bench.
+# same models under their own names, and the clock gates (ICGx1, ICGx2) come with
+# the bench, since the kit's models of them read wires that only timing checks drive.
 KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 $(CHECKS_OWN)/kit_cells.v:
 	mkdir -p $(@D)
@@ -57,6 +62,6 @@ $(CHECKS_OWN)/kit_cells.v:
 		for file in $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_VERILOG)/empty.v; do \
 			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file; \
 		done; \
-	done | awk '/^module ICGx1_ASAP7_75t_R[ (]/ {skip = 1} !skip {print} /^endmodule/ {skip = 0}' > $@
+	done | awk '/^module ICGx[12]_ASAP7_75t_R[ (]/ {skip = 1} !skip {print} /^endmodule/ {skip = 0}' > $@
 
 endif

@@ -26,7 +26,7 @@ TEST_MODE = "test_mode"
 BENCH = PROJECT / "tb" / "scan" / "scan_shift_tb.sv"
 LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 FLAVOURS = ("RVT", "LVT", "SLVT")
-BENCH_MODELS = ("ICGx1_ASAP7_75t_R.v", "fakeregfile_128x64.v")
+BENCH_MODELS = ("ICGx1_ASAP7_75t_R.v", "ICGx2_ASAP7_75t_R.v", "fakeregfile_128x64.v")
 
 
 class CannotRun(Exception):
