@@ -1,6 +1,9 @@
 # DESIGN_DEF=FILE [SPEF=FILE] openroad -exit -no_init scripts/port_skew.tcl
 # Optional: SDC (the func constraints), PLATFORM_DIR, CLOCKS (auto, ideal or propagated),
-# EXTRA_TCL (sourced after the SDC), WORK (build/checks_own/port_skew)
+# EXTRA_TCL (sourced after the SDC), WORK (build/checks_own/port_skew),
+# INSERTION_REFERENCE (a CSV of grade,corner,group,mean_ps) with INSERTION_GRADE and
+# INSERTION_WINDOW (ps, default 10): each group's mean insertion is then held within the
+# window of the reference's figure for that grade, corner and group
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 proc setting {name default} {
@@ -22,6 +25,9 @@ set platform [setting PLATFORM_DIR $project/build/platform/asap7_m7]
 set clocks [setting CLOCKS auto]
 set extra [setting EXTRA_TCL ""]
 set work [setting WORK $project/build/checks_own/port_skew]
+set reference_file [setting INSERTION_REFERENCE ""]
+set reference_grade [setting INSERTION_GRADE ""]
+set window [setting INSERTION_WINDOW 10.0]
 foreach file [list $def $sdc] {
   if {$file eq "" || ![file exists $file]} {
     cannot_run "no file '$file' (DESIGN_DEF, SDC)"
@@ -31,6 +37,40 @@ if {$spef ne "" && ![file exists $spef]} {
   cannot_run "no SPEF $spef"
 }
 puts "port skew: $def, constraints [file tail $sdc], corners SS and FF"
+
+# reference insertion of each group: every line of the file is read, and a line that
+# is neither a comment, the header nor four fields with a number stops the check
+set reference {}
+if {$reference_file ne ""} {
+  if {$reference_grade eq ""} {
+    cannot_run "INSERTION_REFERENCE needs INSERTION_GRADE"
+  }
+  if {[catch {open $reference_file} channel]} {
+    cannot_run "no reference $reference_file"
+  }
+  set number 0
+  foreach line [split [read $channel] \n] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#" || $line eq "grade,corner,group,mean_ps"} {
+      continue
+    }
+    set fields [split $line ,]
+    if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]} {
+      cannot_run "$reference_file:$number: unparsed line '$line'"
+    }
+    lassign $fields grade corner group mean
+    if {$grade eq $reference_grade} {
+      dict set reference "[string toupper $corner] $group" $mean
+    }
+  }
+  close $channel
+  if {![dict size $reference]} {
+    cannot_run "$reference_file holds no figure of grade $reference_grade"
+  }
+  puts "insertion reference: $reference_file, grade $reference_grade, window $window ps"
+}
+set compared {}
 
 # sign-off bar for ASAP7: 5% of the period or 30 ps, whichever is larger
 set share 0.05
@@ -228,6 +268,24 @@ foreach corner {ss ff} {
     if {[llength $outliers]} {
       incr failures
     }
+    set key "[string toupper $corner] $group"
+    if {[dict exists $reference $key]} {
+      set was [dict get $reference $key]
+      set shift [expr {$mean - $was}]
+      set verdict [expr {abs($shift) > $window ? "FAIL" : "PASS"}]
+      puts [format "%s %s insertion mean %.1f ps against %.1f ps of the reference: %+.1f ps, window %.1f ps" \
+        $verdict $label $mean $was $shift $window]
+      if {$verdict eq "FAIL"} {
+        incr failures
+      }
+      lappend compared $key
+    }
+  }
+}
+dict for {key was} $reference {
+  if {$key ni $compared} {
+    puts "FAIL $key insertion: the reference has $was ps, but the group was not measured"
+    incr failures
   }
 }
 

@@ -177,6 +177,20 @@ case_run port_skew_good 0 'port skew: .*PASS' env DESIGN_DEF="$def" SPEF="$spef"
 case_run port_skew_latency 1 '^FAIL SS op ' env DESIGN_DEF="$def" SPEF="$spef" PLATFORM_DIR="$platform" WORK="$folder/skew" \
   EXTRA_TCL=tests/checks/own/port_skew_latency.tcl $skew
 
+# Mean insertion of each port group against the committed figures of the grade, then
+# against a copy with one figure changed by 40 ps and a copy with an unparsed figure.
+grade=${GRADE:-800}
+reference=doc/port_insertion.csv
+awk -F, -v grade="$grade" '$1 == grade && $2 == "SS" && $3 == "wr" { $4 += 40 } { print }' OFS=, "$reference" \
+  > "$folder/insertion_changed.csv"
+sed "s/^$grade,FF,op,.*/$grade,FF,op,one hundred/" "$reference" > "$folder/insertion_unparsed.csv"
+case_run port_insertion_good 0 '^PASS SS wr .*insertion mean' env DESIGN_DEF="$def" SPEF="$spef" PLATFORM_DIR="$platform" \
+  WORK="$folder/skew" INSERTION_REFERENCE="$reference" INSERTION_GRADE="$grade" $skew
+case_run port_insertion_changed 1 '^FAIL SS wr .*insertion mean .*: -[0-9.]+ ps, window 10.0 ps' env DESIGN_DEF="$def" SPEF="$spef" \
+  PLATFORM_DIR="$platform" WORK="$folder/skew" INSERTION_REFERENCE="$folder/insertion_changed.csv" INSERTION_GRADE="$grade" $skew
+case_run port_insertion_unparsed 2 'cannot run: .*unparsed line' env DESIGN_DEF="$def" SPEF="$spef" PLATFORM_DIR="$platform" \
+  WORK="$folder/skew" INSERTION_REFERENCE="$folder/insertion_unparsed.csv" INSERTION_GRADE="$grade" $skew
+
 # Timing model of func at SS against the block, timed once, and five spoiled
 # views: a setup constraint doubled, an output 100 ps late, a hold constraint
 # 50 ps short, a hold arc left out, and the shift view's library name.
