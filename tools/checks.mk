@@ -21,7 +21,7 @@ fourstate-rtl:
 
 fourstate-netlist: $(CHECKS_OWN)/kit_cells.v
 	mkdir -p $(CHECKS_OWN)/fourstate_netlist
-	ls $(FOURSTATE_NETLIST) $(CHECKS_OWN)/kit_cells.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeregfile_128x64.v \
+	ls $(FOURSTATE_NETLIST) $(CHECKS_OWN)/kit_cells.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/ICGx2_ASAP7_75t_R.v tb/models/fakeregfile_128x64.v \
 		$(FOURSTATE_TB) > $(CHECKS_OWN)/fourstate_netlist/files.f
 	timeout 900 $(SIM) -f $(CHECKS_OWN)/fourstate_netlist/files.f --top fourstate_tb $(SIM_FLAGS) $(SIM_NETLIST_FLAGS)
 

@@ -30,7 +30,12 @@ set_dont_use {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF*}
 # flip-flops that hold their value most cycles (collectors, write path,
 # write-back). The test enable of these gates is tied low here and moved onto
 # scan_en after the floorplan.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+# Registers that share an enable share one gate of up to 64 bits, on ICGx2 with
+# the tree that layout builds behind it, rather than gates of eight on ICGx1: each gate's
+# clock pin toggles in every cycle, and release 1.2's 1,154 gates put 2.4 pF of
+# clock pins on the ungated tree. The sequencer's slot registers, whose enable
+# is high in 72% of the workload's cycles, keep their multiplexers.
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8 -max_bits 64 -except {u_sequencer.slot_*}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef [glob $platform/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef]
