@@ -211,11 +211,18 @@ module mma_writeback #(
     end
   end
 
+  // the write's context, address, data and mask load only with a write, so that their
+  // clock is gated in the cycles in which the register file takes nothing from them
   always_ff @(posedge clk) begin
-    wb_wr_ctx <= ctx_now;
-    wb_wr_addr <= {row_now, first_now + count};
-    wb_wr_data <= half_data;
-    wb_wr_mask <= {{32{half_hit[1]}}, {32{half_hit[0]}}};
+    if (busy & real_now) begin
+      wb_wr_ctx <= ctx_now;
+      wb_wr_addr <= {row_now, first_now + count};
+      wb_wr_data <= half_data;
+      wb_wr_mask <= {{32{half_hit[1]}}, {32{half_hit[0]}}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
     mma_done_ctx <= ctx_now;
     retire_job <= job_now;
   end
