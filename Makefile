@@ -51,7 +51,7 @@ $(BUILD)/stamps/$(1).sha: FORCE $(3)
 	@cat $(2) | sha256sum > $$@.$$$$$$$$; if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
-.PHONY: timing-classes signoff route handoff sim-bench all platform synth place floorplan-check check-tests equivalence equivalence-final bench function early \
+.PHONY: power-report timing-classes signoff route handoff sim-bench all platform synth place floorplan-check check-tests equivalence equivalence-final bench function early \
 	test unit unit-lane model-test ci picture clean FORCE
 FORCE:
 
@@ -108,8 +108,8 @@ define eco_report
 		for job in $$(jobs -p); do wait $$job || status=1; done; \
 	done; \
 	grep -h '^eco report:' $(ORFS_REPORTS)/$(2)_*.log > $(ORFS_REPORTS)/$(2).txt; \
-	grep -h 'setup' $(ORFS_REPORTS)/$(2).txt; \
-	[ $$status -eq 0 ] && [ $$(grep -c 'setup' $(ORFS_REPORTS)/$(2).txt) -eq 6 ]
+	grep -hE '^eco report: [a-z]+ [A-Z]+ setup ' $(ORFS_REPORTS)/$(2).txt; \
+	[ $$status -eq 0 ] && [ $$(grep -cE '^eco report: [a-z]+ [A-Z]+ setup ' $(ORFS_REPORTS)/$(2).txt) -eq 6 ]
 endef
 # The flow's make redoes every stage from synthesis unless told that the netlist
 # is up to date, and after the ECO only the steps past routing run.
@@ -156,6 +156,16 @@ timing-classes:
 # own checks of the placed design against the floorplan and scan targets
 floorplan-check: $(ORFS_RESULTS)/3_place.def
 	PLACED_DEF=$< PLATFORM_DIR=$(PLATFORM_OUT) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# power of the routed block at the workload by class, unit, clock gate and tree level,
+# from the per-instance power and activity of a sign-off run (POWER_SIGNOFF, the
+# whole run's folder by default, or that of a run with --only power)
+POWER_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+power-report:
+	mkdir -p $(BUILD)/power
+	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF) --netlist $(ORFS_RESULTS)/6_final.v \
+		--libs "$(wildcard $(PLATFORM_OUT)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*)" \
+		--out $(BUILD)/power/report.txt --gates $(BUILD)/power/gates.tsv
 
 # the same check is seen to fail on spoiled copies of the placed design
 check-tests: $(ORFS_RESULTS)/3_place.def
