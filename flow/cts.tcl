@@ -20,3 +20,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock tree: [llength $::macro_clock_pins] macro clock pins taken off clk"
+
+# Slew target of the tree builder and of the clock-net repair after it, derived from
+# sign-off's 60 ps limit on clock pins (TT): the flow times the tree at SS, where slews
+# are longer, so 60 ps here leaves TT a margin. The libraries' own limit (320 ps) would
+# let a gate drive a whole slot of flip-flops with no tree behind it. The repair steps
+# after the tree read it from the constraints that this stage writes.
+set_max_transition 60 -clock_path [all_clocks]
+puts "clock tree: slew target 60 ps on clock paths"
