@@ -1149,6 +1149,22 @@ inputs and control (run 19), and synthesis at the new period with the flow's
 sizing and threshold choice closed every one of these classes (run 20), so
 the loop keeps its three registers and its arithmetic as they are.
 
+Release 1.3 changed the RTL once, for power, on the power report of release
+1.2 at the workload (``make power-report``, run 23): the write path's two
+staging registers (``ab_data``, ``cd_data`` with their word counts, 516
+flip-flops) shifted in every cycle, and the write-back's write register
+(context, address, data and mask, 137 flip-flops) loaded in every cycle, so
+that none of them had an enable to gate, while their value is read only while
+a beat or a write is on (``ab_valid``, ``cd_valid`` and ``wb_wr_valid`` are
+high in about one cycle in three of the workload). They now move only then,
+and synthesis gates their clocks; outside a beat or a write their value is not
+read, so the block's ports behave as before. Clock gates and the tree could not
+reach these registers, which had no enable. The plan's likeliest candidate, the
+write queue entry that loads in every ready cycle, did not change: ``wr_valid``
+is high in 55% of the workload's cycles, so an enable from it would save little
+and would put a port term on a gate enable. The accumulator loop, its
+arithmetic and the sign-off bench are unchanged.
+
 Measured figures
 ----------------
 
