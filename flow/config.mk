@@ -64,6 +64,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # clock tree, then timing repair against the constraints read again with the tree in place
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# Repair after the tree leaves the tree as built (no clock changes to close near misses),
+# so that each port group's mean insertion stays where the tree puts it. The tree keeps
+# the builder's own balance: a bound on its skew made it a level deeper, 40 ps later
+# and 60 to 420 buffers larger (run 24).
+export SKIP_LAST_GASP = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 

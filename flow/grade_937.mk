@@ -14,3 +14,16 @@ export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 # register nearest the mean clock arrival, which sign-off picks on its own
 # parasitics, and the write port's path into wr_ready came out at +5.4 ps.
 export SETUP_SLACK_MARGIN = 20
+
+# The read-out's registers (the rd port group) are clocked through a BUFx4f ahead of
+# three of their five clock gates (in name order): with the merged gates the group came
+# about 13 ps earlier than release 1.2's at SS and FF, a buffer at all five put it 13 ps
+# late at SS, and three put its mean near release 1.2's at both corners (make port-skew
+# holds op, wr and rd within 10 ps).
+export CLOCK_TRIM_SINKS = u_readout.rd_*
+export CLOCK_TRIM_BUFFER = BUFx4f_ASAP7_75t_R
+export CLOCK_TRIM_GATES = 3
+
+# u_bank_cd_0 is clocked through a BUFx10, which puts it about 26 ps ahead of its
+# collectors rather than 40 with the BUFx12f of the others.
+export MACRO_CLOCK_CELLS = u_bank_cd_0* BUFx10_ASAP7_75t_R

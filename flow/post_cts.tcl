@@ -90,6 +90,15 @@ dict for {name terminals} $macros {
   # MACRO_CLOCK_LEVELS_UP buffers, to the input of the leaf buffer's driver and so on.
   set levels [expr {[info exists ::env(MACRO_CLOCK_LEVELS_UP)] && $::env(MACRO_CLOCK_LEVELS_UP) ne "" ?
     $::env(MACRO_CLOCK_LEVELS_UP) : 0}]
+  # MACRO_CLOCK_LEVELS, pairs of a macro name pattern and a count, sets it for single macros
+  if {[info exists ::env(MACRO_CLOCK_LEVELS)]} {
+    foreach {pattern count} $::env(MACRO_CLOCK_LEVELS) {
+      if {[string match $pattern $name]} {
+        set levels $count
+        break
+      }
+    }
+  }
   for {set level 0} {$level < $levels} {incr level} {
     set driver [$feed getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
@@ -104,10 +113,21 @@ dict for {name terminals} $macros {
     set feed $up
   }
   set master [$leaf_buffer getMaster]
-  if {[info exists ::env(MACRO_CLOCK_BUFFER)] && $::env(MACRO_CLOCK_BUFFER) ne ""} {
-    set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+  set cell [expr {[info exists ::env(MACRO_CLOCK_BUFFER)] ? $::env(MACRO_CLOCK_BUFFER) : ""}]
+  # MACRO_CLOCK_CELLS, pairs of a macro name pattern and a cell, picks the cell of single
+  # macros, so that each lands in its window ahead of its collectors
+  if {[info exists ::env(MACRO_CLOCK_CELLS)]} {
+    foreach {pattern named} $::env(MACRO_CLOCK_CELLS) {
+      if {[string match $pattern $name]} {
+        set cell $named
+        break
+      }
+    }
+  }
+  if {$cell ne ""} {
+    set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} {
-      utl::error FLW 963 "post cts: no cell $::env(MACRO_CLOCK_BUFFER) (MACRO_CLOCK_BUFFER)"
+      utl::error FLW 963 "post cts: no cell $cell (MACRO_CLOCK_BUFFER, MACRO_CLOCK_CELLS)"
     }
   }
   set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
@@ -130,7 +150,92 @@ dict for {name terminals} $macros {
     [expr {double($best) / [$block getDbUnitsPerMicron]}]]
   incr index
 }
+
+# A speed grade may clock the gates of one port group's registers later by a buffer at
+# each gate's clock pin (CLOCK_TRIM_SINKS, a pattern of register names, and
+# CLOCK_TRIM_BUFFER), so that the group's mean insertion stays where release 1.2 put
+# it and the chip balances it (doc/port_insertion.csv, held by make port-skew). The
+# buffers are kept as placed: no later step sizes or removes them.
+proc gated_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found {*}[gated_registers [$out getNet]]
+        }
+      }
+    } elseif {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+set trim_pattern [expr {[info exists ::env(CLOCK_TRIM_SINKS)] ? $::env(CLOCK_TRIM_SINKS) : ""}]
+set trimmed {}
+if {$trim_pattern ne ""} {
+  set trim_master [[ord::get_db] findMaster $::env(CLOCK_TRIM_BUFFER)]
+  if {$trim_master eq "NULL"} {
+    utl::error FLW 964 "post cts: no cell $::env(CLOCK_TRIM_BUFFER) (CLOCK_TRIM_BUFFER)"
+  }
+  # CLOCK_TRIM_GATES, if set, trims only so many of the matching gates, in name order,
+  # where a buffer at each would move the group's mean too far
+  set trim_most [expr {[info exists ::env(CLOCK_TRIM_GATES)] && $::env(CLOCK_TRIM_GATES) ne "" ?
+    $::env(CLOCK_TRIM_GATES) : 1000000}]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates [list [$inst getName] $inst]
+    }
+  }
+  foreach entry [lsort -index 0 $gates] {
+    set inst [lindex $entry 1]
+    if {[llength $trimmed] >= $trim_most} {
+      break
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set registers [gated_registers $gated]
+    set matching [llength [lsearch -all -glob $registers $trim_pattern]]
+    if {$matching == 0} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set feed [$clock_pin getNet]
+    set index [llength $trimmed]
+    set buffer [odb::dbInst_create $block $trim_master clock_trim_$index]
+    set net [odb::dbNet_create $block clock_trim_net_$index]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $feed
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend trimmed [$buffer getName]
+    puts "post cts: [$inst getName] ($matching of [llength $registers] registers match $trim_pattern) clocked through [$buffer getName], [$trim_master getName]"
+  }
+  if {![llength $trimmed]} {
+    utl::error FLW 965 "post cts: no clock gate drives registers that match $trim_pattern (CLOCK_TRIM_SINKS)"
+  }
+}
 global_connect
+foreach name $trimmed {
+  set_dont_touch [get_cells $name]
+}
 
 # The SDC is read again once the tree stands, so that the port budgets count from the mean
 # clock arrival at the registers.
