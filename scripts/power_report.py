@@ -144,8 +144,10 @@ def read_pin_caps(paths, wanted_cells):
                 continue
             end = text.find("\n  cell (", cell_match.end())
             body = text[cell_match.end():end if end > 0 else len(text)]
-            for pin_match in re.finditer(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n\s*(?:pin|timing|internal_power)", body, re.S):
-                cap = re.search(r"\n\s*capacitance\s*:\s*([\d.]+)", pin_match.group(2))
+            starts = list(re.finditer(r"\n\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body))
+            for number, pin_match in enumerate(starts):
+                stop = starts[number + 1].start() if number + 1 < len(starts) else len(body)
+                cap = re.search(r"\n\s*capacitance\s*:\s*([\d.]+)", body[pin_match.end():stop])
                 if cap:
                     caps[(cell, pin_match.group(1))] = float(cap.group(1)) * unit
     return caps
@@ -358,10 +360,30 @@ def main():
         count, kinds, wire_ff, pin_ff, switching, watts = rows[key]
         kind_text = ", ".join(f"{kind} {number}" for kind, number in kinds.most_common(3))
         lines.append(f"{key[0]:10s} {key[1]:5d} {count:6d} {kind_text:40s} {wire_ff:8.1f} {pin_ff:8.1f} {switching * 1e3:9.3f} {watts * 1e3:9.3f}")
+    # padding: tree buffers that drive a single cell of the tree (a buffer or a gate), there
+    # for delay rather than drive
+    padding = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    for name in tree_cells:
+        out = cells[name][1].get("Y")
+        sinks = loads.get(out, [])
+        if len(sinks) == 1 and (sinks[0][0] in level or GATE.match(cells[sinks[0][0]][0])):
+            into = "a gate" if GATE.match(cells[sinks[0][0]][0]) else "a buffer"
+            entry = padding[("gated" if behind[name] else "clk", into)]
+            entry[0] += 1
+            entry[1] += power[name][4] if name in power else 0.0
+            entry[2] += power[name][2] if name in power else 0.0
     gate_nets = [cells[name][1].get("GCLK") for name in cells if GATE.match(cells[name][0])]
     gated_wire = sum(wire.get(net, 0.0) for net in gate_nets) * 1000.0
     gated_pins = sum(net_pin_cap(net) for net in gate_nets)
     lines.append(f"{'gate outs':10s} {'-':>5s} {len(gate_nets):6d} {'nets that the gates drive':40s} {gated_wire:8.1f} {gated_pins:8.1f}")
+    lines.append("")
+    lines.append("Padding: tree buffers that drive one cell of the tree (a buffer, or a gate's clock pin)")
+    lines.append(f"{'branch':10s} {'drives':10s} {'cells':>6s} {'switch mW':>9s} {'total mW':>9s}")
+    for key in sorted(padding):
+        count, watts, switching = padding[key]
+        lines.append(f"{key[0]:10s} {key[1]:10s} {count:6d} {switching * 1e3:9.3f} {watts * 1e3:9.3f}")
+    if not padding:
+        lines.append("none")
     lines.append("")
 
     # gates by unit: count, bits, duty, power of gate, of its tree and of its flops
