@@ -8,3 +8,9 @@ sdc = ["constraints/sangli_mma.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sangli_mma.shift.sdc"]
+
+# the cells' power that release 1.3's layout showed at the workload (31.524 mW in all,
+# trial layout of run 24), rounded up to 0.1 mW, so that no later change can lose it
+[[goal]]
+figure = "power_mw"
+max = 31.6
