@@ -21,8 +21,9 @@ sdc = ["constraints/sangli_mma.shift.sdc"]
 figure = "period_clk_ns"
 max = 1.0666
 
-# the power that release 1.3's layout of the grade showed at the workload (33.275 mW in
-# all, trial layout of run 24), rounded up to 0.1 mW, so that no later change can lose it
+# the power that release 1.3's layout of the grade shows at the workload (33.275 mW in
+# all, trial layout of run 24 and run 25), rounded up to 0.1 mW, so that no later change
+# can lose it
 [[goal]]
 figure = "power_mw"
 max = 33.3

@@ -9,8 +9,8 @@ sdc = ["constraints/sangli_mma.func.sdc"]
 name = "shift"
 sdc = ["constraints/sangli_mma.shift.sdc"]
 
-# the cells' power that release 1.3's layout showed at the workload (31.524 mW in all,
-# trial layout of run 24), rounded up to 0.1 mW, so that no later change can lose it
+# the power that release 1.3's layout shows at the workload (31.411 mW in all, run 25),
+# rounded up to 0.1 mW, so that no later change can lose it
 [[goal]]
 figure = "power_mw"
-max = 31.6
+max = 31.5
