@@ -317,3 +317,80 @@ named.
      - Run 21: the grade's sign-off power and IR at 2.5 mW a macro, and the
        study at 2.93 mW a macro; SLVT 5.5% of the cells.
      - covered
+
+Power recovery (release 1.3)
+----------------------------
+
+The architecture plan's section "Power recovery (release 1.3)" was read
+against its budgets, the clock structure and the hand-off before the work.
+Five findings concern what merged gates cost and how the target is held. Each
+is answered by the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - A merged gate on ICGx1 misses sign-off's 60 ps clock-pin slew: ICGx1
+       reaches 60 ps at TT at about ten flip-flops, and the flow repairs clock
+       nets only to the Liberty's 320 ps.
+     - high
+     - Gates of more than eight bits are ICGx2 with the tree that layout
+       builds behind them; the tree builder and the clock-net repair get a
+       slew target of 60 ps on clock paths at SS.
+     - Run 24: the leaves aim at 46.2 ps at SS in both grades (trials D and
+       E). Sign-off's clock slew items at TT: 35.8 ps (800 MHz) and 33.2 ps (937.5 MHz) of 60 at TT in run 25, 36.0 ps on the 800 MHz trial D; no clock net over the 320 ps limit.
+     - covered
+   * - P2
+     - Deeper trees behind the gates either unbalance the port registers or
+       add padding ahead of the gates that toggles in every cycle.
+     - high
+     - At most 64 bits behind a register gate, so no gate has a deeper tree
+       than a lane gate's; padding buffers and their power are reported with
+       each layout.
+     - Run 24: register gates have 0 to 3 levels behind them, lane gates 2
+       or 3; padding 15 buffers, 0.026 mW (800 MHz) and 25, 0.051 mW
+       (937.5 MHz). A skew bound that forced balance padded the tree (trial B)
+       and was dropped. Sign-off's port skew items: 32.2 ps of 62.5 and 40.6 ps of 53.3 at SS (run 25).
+     - covered
+   * - P3
+     - The 10% aim exceeds the plan's own figures, and as a sign-off goal a
+       miss would undo the 800 MHz grade's SIGNOFF PASS.
+     - medium
+     - The aim is tracked from sign-off's ``power_mw`` in ``runs/``; a goal
+       holds a figure that a layout has shown, rounded up to 0.1 mW; the RTL
+       change (lever 3) for the rest.
+     - Runs 23 and 24: 13.2 to 11.5 mW in the cells at 800 MHz (trial D),
+       15.3 to 13.3 mW at 937.5 MHz (trial E); goals of 31.6 and 33.3 mW.
+       Run 25: 31.411 mW in all at 800 MHz, cells 11.41 mW, 13.5% below release 1.2; 33.275 mW at 937.5 MHz; goals 31.5 and 33.3 mW.
+     - covered
+   * - P4
+     - Choosing gates by a design-wide power weight also prices leakage and
+       moves SLVT off the 937.5 MHz grade's loop.
+     - medium
+     - No power weight: gates by register group and bit limits (64 bits,
+       the sequencer's slot registers kept on multiplexers) from the power
+       report.
+     - Run 24: synthesis of the grade at 1.0666 ns met its estimate (+2.1 ps),
+       SLVT 5.6% of the cells; after layout the loop +41.5 ps, the P stage
+       +32.2 ps, no input at any of the 189 gate enables (trial E, flow
+       timing). Run 25: loop +41.5 ps, P stage +32.2 ps, gate enables +209.8 ps in the grade; SLVT 3.8% of the final netlist.
+     - covered
+   * - P5
+     - The release changes the clock insertion that the chip balances its 24
+       blocks to.
+     - medium
+     - Each port group's mean insertion stays within 10 ps of release 1.2's
+       at SS and FF in each grade, held by the port skew check against the
+       committed figures; the tree keeps the builder's own balance, repair
+       changes no clock cell, and the 937.5 MHz grade trims the read-out's
+       gates.
+     - Run 24: trials D and E within 6.2 ps at every group and corner; the
+       check fails on a figure moved by 40 ps (own-check tests). Run 25: within 7.2 ps at 800 MHz and 5.6 ps at 937.5 MHz, SS and FF; the ring group, outside the window, moved by +19.2 ps (800 MHz) and -16.0 ps (937.5 MHz) at SS, stated in the integration notes.
+     - covered

@@ -73,16 +73,16 @@ edge are required and not a spare.
      - 2.5%, 15.75 mV
      - the specification
    * - Block's drop from its M7 pins, VDD / VSS
-     - 1.38% / 1.41% (1.56% / 1.57% in the 937.5 MHz grade)
-     - sign-off, run 21
+     - 1.36% / 1.40% (1.50% / 1.52% in the 937.5 MHz grade)
+     - sign-off, run 25
    * - Left for the chip grid down to the pins
      - about 1.1%
      - difference
 
 The register-file macros are taken at 2.5 mW each, an estimate, since they
-carry no power data. The block draws 33.2 mW in all at SS on the sustained
-workload (run 21), 20 mW of it in the macros, and 35.3 mW in the 937.5 MHz
-grade.
+carry no power data. The block draws 31.4 mW in all at SS on the sustained
+workload (release 1.3, run 25), 20 mW of it in the macros and 11.4 mW in the
+cells, and 33.3 mW in the 937.5 MHz grade (release 1.2: 33.2 and 35.3 mW).
 
 Clocks and resets
 -----------------
@@ -108,8 +108,13 @@ Clocks and resets
 The port budgets count from the mean clock arrival at each port group's
 registers, which the parent's clock must allow for. The project's own skew
 check measured these insertions on the routed block of the 800 MHz grade
-(run 21), from the clock pin to the registers' clock pins. The 937.5 MHz
-grade's are in "Speed grades".
+(release 1.3, run 25), from the clock pin to the registers' clock pins; the
+937.5 MHz grade's are in "Speed grades". Release 1.3 rebuilt the clock tree
+for power and holds each of ``op``, ``wr`` and ``rd`` within 10 ps of release
+1.2's mean at SS and FF (the port skew check holds this), so a chip balanced to
+release 1.2 needs no change for these groups. The ``ring`` group moved by more
+(release 1.2: 99.3 ps at SS, 51.2 ps at FF), which its 5 ns port budgets
+absorb; this is the one change of interface timing.
 
 .. list-table::
    :header-rows: 1
@@ -123,27 +128,29 @@ grade's are in "Speed grades".
    * - ``op_*``
      - ``clk``
      - 98
-     - 256.7 ps
-     - 133.9 ps
-     - -6.7 / +7.7 ps
+     - 263.9 ps (256.7)
+     - 133.7 ps (133.9)
+     - -12.7 / +24.4 ps
    * - ``wr_*``
      - ``clk``
      - 1,117
-     - 257.5 ps
-     - 132.9 ps
-     - -5.7 / +6.9 ps
+     - 256.5 ps (257.5)
+     - 131.8 ps (132.9)
+     - -8.8 / +30.9 ps
    * - ``rd_*``
      - ``clk``
      - 270
-     - 258.7 ps
-     - 133.3 ps
-     - -5.3 / +5.5 ps
+     - 256.3 ps (258.7)
+     - 131.5 ps (133.3)
+     - -2.8 / +32.1 ps
    * - ``ring_*``
      - ``ring_clk``
      - 25
-     - 99.3 ps
-     - 51.2 ps
-     - -1.4 / +1.1 ps
+     - 118.5 ps (99.3)
+     - 61.1 ps (51.2)
+     - -0.4 / +0.3 ps
+
+Release 1.2's means are in brackets.
 
 Either reset can be applied alone, with the effects listed in
 :doc:`interface`, section "Reset". The ring clock is needed by the core
@@ -277,8 +284,8 @@ small top that holds the block as its view, under the block's port budgets,
 and compares every port's setup and hold slack with the routed block's own
 timing at the same corner. The model may be at most 2 ps more optimistic and
 at most 25 ps more pessimistic than the block. The largest difference seen was
-17.8 ps pessimistic at SS (800 MHz grade, run 21) and 7.3 ps pessimistic at
-SS (937.5 MHz grade, run 21).
+8.2 ps pessimistic at SS (800 MHz grade, run 25) and 7.9 ps pessimistic at
+FF (937.5 MHz grade, run 25).
 
 The views leave out the paths inside the block, the crossings between ``clk``
 and ``ring_clk``, the bound on the reset pins (a setup arc cannot state it,
@@ -321,17 +328,18 @@ summary of the 800 MHz grade's outline, pins and layers
      - from the grade's own build; the timing views carry the grade's clock
        tree and cells, and the SDC its period
    * - Mean clock insertion at SS, ``clk`` registers
-     - 256.7 to 258.7 ps (port groups of ``op``, ``wr`` and ``rd``)
-     - 273.4 to 274.9 ps
+     - 256.3 to 263.9 ps (port groups of ``op``, ``wr`` and ``rd``)
+     - 270.1 to 280.5 ps
    * - Power, sustained workload, SS
-     - 33.2 mW
-     - 35.3 mW
+     - 31.4 mW
+     - 33.3 mW
    * - Static IR drop from the block's pins, VDD / VSS
-     - 1.38% / 1.41%
-     - 1.56% / 1.57%, and 1.66% / 1.65% with the macros at 2.93 mW (an estimate)
+     - 1.36% / 1.40%
+     - 1.50% / 1.52%; release 1.2's layout gave 1.66% / 1.65% with the macros
+       at 2.93 mW (an estimate, not rerun for release 1.3)
 
 The 937.5 MHz grade's port registers, measured as in "Clocks and resets"
-(run 21):
+(release 1.3, run 25; release 1.2's means in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -345,38 +353,39 @@ The 937.5 MHz grade's port registers, measured as in "Clocks and resets"
    * - ``op_*``
      - ``clk``
      - 98
-     - 273.4 ps
-     - 137.6 ps
-     - -8.1 / +4.8 ps
+     - 270.1 ps (273.4)
+     - 140.7 ps (137.6)
+     - -21.6 / +8.6 ps
    * - ``wr_*``
      - ``clk``
      - 1,117
-     - 273.7 ps
-     - 139.2 ps
-     - -8.1 / +6.4 ps
+     - 274.6 ps (273.7)
+     - 143.3 ps (139.2)
+     - -12.1 / +16.3 ps
    * - ``rd_*``
      - ``clk``
      - 270
-     - 274.9 ps
-     - 146.8 ps
-     - -8.6 / +4.2 ps
+     - 280.5 ps (274.9)
+     - 144.1 ps (146.8)
+     - -16.7 / +21.7 ps
    * - ``ring_*``
      - ``ring_clk``
      - 25
-     - 80.0 ps
-     - 41.7 ps
-     - -0.9 / +0.6 ps
+     - 64.0 ps (80.0)
+     - 33.1 ps (41.7)
+     - -0.3 / +0.3 ps
 
-In the 937.5 MHz grade the register-file macros are clocked 20 to 40 ps ahead
-of the collectors that take their read data, which the timing views already
-hold. The chip's grid must serve the grade's higher current with the same
+In the 937.5 MHz grade the register-file macros are clocked 9 to 34 ps ahead
+of the collectors that take their read data (the AB row 9 to 17 ps, the CD row
+26 to 34 ps, run 25), which the timing views already hold. In the 800 MHz grade
+they are clocked 78 to 125 ps after them. The chip's grid must serve the grade's higher current with the same
 joins as in "Supply".
 
 Open items
 ----------
 
 Both grades are signed off: the whole sign-off run of each from a clean
-checkout gave SIGNOFF PASS (run 21), and so did the release runs (run 22).
+checkout gave SIGNOFF PASS (release 1.3, run 25).
 Hold is at least 10 ps at every corner in both modes inside the block, in
 either grade, so no input needs flat timing at the parent for hold. What
 stays with the parent:

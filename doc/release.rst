@@ -1,6 +1,156 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Sangli-MMA lowers the cells' power at the sustained workload in
+both grades, with the same function, cycle timing, outline, pins, LEF abstract
+and locked limits, as a drop-in replacement for release 1.2 in the same chip
+floorplan. It is commit 2c7c062. Its build is that of commit 5c8ebd8, as made
+by ``make signoff`` and ``make GRADE=937 signoff`` from clean checkouts with
+``SIGNOFF_FLAGS=--record`` (run 25 in ``runs/``): each grade gave SIGNOFF PASS
+with 28 checks passed and passed the project's own checks, the equivalence
+proof of the final netlist among them. Commit 2c7c062 adds the figures that
+those runs recorded and sets the 800 MHz grade's power goal to that layout's
+figure. The 800 MHz grade stays the default build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 1.2, 800 MHz
+     - 1.3, 800 MHz
+     - 1.2, 937.5 MHz
+     - 1.3, 937.5 MHz
+   * - Power, sustained workload, SS
+     - 33.2 mW
+     - 31.4 mW
+     - 35.3 mW
+     - 33.3 mW
+   * - of which the cells
+     - 13.2 mW
+     - 11.4 mW
+     - 15.3 mW
+     - 13.3 mW
+   * - Setup, SS, func
+     - +58.4 ps
+     - +52.3 ps
+     - +52.3 ps
+     - +42.3 ps
+   * - Hold, both modes, FF / TT / SS
+     - +10.8 / +21.2 / +32.9 ps
+     - +10.3 / +19.7 / +27.5 ps
+     - +10.7 / +15.5 / +18.8 ps
+     - +10.1 / +13.7 / +16.4 ps
+   * - Mean insertion of op, wr, rd, SS
+     - 256.7, 257.5, 258.7 ps
+     - 263.9, 256.5, 256.3 ps
+     - 273.4, 273.7, 274.9 ps
+     - 270.1, 274.6, 280.5 ps
+   * - The same at FF
+     - 133.9, 132.9, 133.3 ps
+     - 133.7, 131.8, 131.5 ps
+     - 137.6, 139.2, 146.8 ps
+     - 140.7, 143.3, 144.1 ps
+   * - Clock slew at the pins, TT (limit 60 ps)
+     - 26.2 ps
+     - 35.8 ps
+     - 31.4 ps
+     - 33.2 ps
+   * - Register clock gates
+     - 1,154 ICGx1, 8 bits each
+     - 181 ICGx2, up to 64 bits
+     - 1,154 ICGx1
+     - 181 ICGx2
+   * - Static IR drop, VDD / VSS
+     - 1.38% / 1.41%
+     - 1.36% / 1.40%
+     - 1.56% / 1.57%
+     - 1.50% / 1.52%
+   * - SLVT share
+     - 3.7%
+     - 2.0%
+     - 5.5%
+     - 3.8%
+   * - Cells, synthesized / placed
+     - 42,319 / 52,316
+     - 41,338 / 51,637
+     - 42,020 / 50,863
+     - 41,695 / 50,236
+   * - Wire length
+     - 345,058 µm
+     - 351,352 µm
+     - 330,086 µm
+     - 330,683 µm
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, pins, macro placement, grid, constraints, sign-off bench and
+locked limits did not change, nor did the lanes' loop or its arithmetic. The
+power report of release 1.2 (``make power-report``, run 23) put the clock
+network at 3.26 mW of the cells' 13.2 mW at 800 MHz, the largest part in the
+tree that drove the 1,154 register gates' clock pins. The changes, each from
+that report (runs 23 to 25; the plan's review P1 to P5 in
+:doc:`design_review`):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change and coverage
+   * - Clock gates
+     - Registers that share an enable share one ICGx2 of up to 64 bits, with
+       the tree that layout builds behind it (181 gates, 9,766 bits); the
+       sequencer's slot registers, enabled in 72% of the workload's cycles,
+       keep their multiplexers; no power weight in synthesis. The ungated
+       tree fell from 1.73 to 0.65 mW and the gates from 0.32 to 0.06 mW.
+   * - Clock tree
+     - Slew target of 60 ps on clock paths for the tree and the clock-net
+       repair (clock slew 35.8 ps at TT); the builder's own balance; no clock
+       changes in the repair after the tree. Padding: 15 buffers, 0.026 mW.
+   * - RTL (the specification, section "RTL freeze")
+     - The write path's staging registers and the write-back's write register
+       move only with a beat or a write, so that 653 flip-flops more are
+       gated. Unit benches, sign-off's bench, coverage and the mutant draws
+       (default and seeds 1 to 5 and 7) pass, with the survivors of release
+       1.2's draws.
+   * - Port insertion (review P5)
+     - Each of ``op``, ``wr`` and ``rd`` within 7.2 ps of release 1.2's mean,
+       SS and FF, in both grades; the port skew check holds it against the
+       committed figures. The 937.5 MHz grade clocks three of the read-out's
+       five gates through a BUFx4f to get there. The ``ring`` group moved by
+       +19.2 ps (800 MHz) and -16.0 ps (937.5 MHz) at SS.
+   * - Macro clocks
+     - 800 MHz: each macro's clock buffer is a BUFx8 (a leaf's BUFx2 drove
+       the clock pins past the 320 ps slew limit); the macros come 78 to
+       125 ps after their collectors. 937.5 MHz: ``u_bank_cd_0`` through a
+       BUFx10; the macros lead their collectors by 9 to 34 ps.
+   * - Sign-off
+     - A goal on ``power_mw`` in each grade's configuration: 31.5 mW and
+       33.3 mW, the figures of these layouts rounded up.
+
+Open items and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No check of either grade's sign-off run is open, and signoff/pending is
+empty. The items of release 1.2 stand, but for these:
+
+* The 937.5 MHz grade's AB macros lead their collectors by 9.3 to 16.9 ps and
+  the CD macros by 26.0 to 33.5 ps (flow timing), against the 20 to 30 ps
+  asked; other cells and feeds for the AB row were tried and gave less or
+  slowed the whole tree (run 24).
+* The port skew at the port registers widened (32.2 ps of 62.5 at 800 MHz,
+  40.6 ps of 53.3 at 937.5 MHz, at SS), with the group means held.
+* The 800 MHz grade's setup is +52.3 ps, where release 1.2 had +58.4 ps; its
+  worst path in the flow's timing is now a macro input.
+* Combinational power could not be split by unit, since layout renames the
+  cells that it builds.
+* The 2.93 mW macro study was not run again on release 1.3's layout.
+
 Release 1.2
 -----------
 

@@ -67,7 +67,8 @@ Clocks and resets
 The ring domain is clocked from the output of ``mma_clock_mux``, which selects
 ``clk`` when ``test_mode`` is 1 and ``ring_clk`` otherwise. ``test_mode`` is a
 constant in each mode (0 in ``func``, 1 in ``shift``). Each lane has its own
-clock gate (see `Test structures`_), and every other core flip-flop is on the
+clock gate (see `Test structures`_), synthesis gates the registers whose
+enables pay (see `Clock gating`_), and every other core flip-flop is on the
 ungated ``clk`` tree.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each goes through its
@@ -79,6 +80,37 @@ counters, sequencer counters, handshakes, status and ring. Datapath registers
 (collectors, crossbar, staging, queue data, lane pipeline and write-back
 buffer) have no reset and are qualified by valid bits. This keeps a reset gate
 off nearly all of the roughly 13,000 D pins (see `Sizes`_).
+
+Clock gating
+------------
+
+Beside the eight lane gates of the RTL (``mma_clock_gate``, one ICGx1 over a
+lane's 451 flip-flops with a tree of two or three levels behind it), synthesis
+turns register enables into clock gates. Since release 1.3 the gates are chosen
+by enable and activity at the sustained workload:
+
+* registers that share an enable of 8 bits or more share one gate, an ICGx2
+  over at most 64 bits, with the tree that layout builds behind it (one to
+  three levels, never deeper than behind a lane gate);
+* a register whose enable is high in most cycles keeps its multiplexer: the
+  sequencer's slot registers, enabled in 72% of the workload's cycles;
+* every gate's test enable is on ``scan_en``, so that shift opens every gate.
+
+Each gate's clock pin (2.06 fF) toggles in every cycle, so a gate pays only
+where its enable is low in most cycles; release 1.2 had 1,154 gates of eight
+flip-flops on ICGx1, whose clock pins alone loaded the ungated tree with 2.4 pF.
+No gate enable comes from a port.
+
+The tree builder and the clock-net repair after it aim at 60 ps of slew on
+clock paths at SS, which keeps sign-off's 60 ps limit at the clock pins (TT)
+with a margin. The tree keeps the builder's own balance, and the repair steps
+after it change no clock cell. Each port group's mean clock insertion (``op``,
+``wr``, ``rd``) stays within 10 ps of release 1.2's at SS and FF in each grade,
+since the chip balances its 24 blocks to it (:doc:`integration`, section
+"Clocks and resets"); the port skew check holds this against release 1.2's
+figures. In the 937.5 MHz grade three of the read-out's five gates are clocked
+through a BUFx4f for that reason, and the macro ``u_bank_cd_0`` through a
+BUFx10 (see `Speed grade 937.5 MHz`_).
 
 Register file
 -------------

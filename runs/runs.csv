@@ -23,3 +23,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 21-signoff-two-grades,468b472,signoff GRADE=937,+52.3,0,+10.7,0,0,9124.4,50863,"make GRADE=937 signoff from a clean clone with --record: SIGNOFF PASS as sangli_mma-937, 28 passed, lock compared, period goal 1.0666 ns held, own checks pass; hold func +10.8, shift +10.7 at FF; IR 1.56% / 1.57%; 35.3 mW; SLVT 5.5%"
 22-release-two-grades,468b472,signoff --release (800 MHz),+58.4,0,+10.8,0,0,9224.4,52316,"release run on the build of run 21: SIGNOFF PASS, 29 passed, lock compared, record within 2%; mutant survivor 105; own-check tests 47 of 47 with the script of 5073389; CI 9 of 9 on a clean clone of 468b472"
 22-release-two-grades,468b472,signoff --release GRADE=937,+52.3,0,+10.7,0,0,9124.4,50863,"release run of sangli_mma-937 on the build of run 21: SIGNOFF PASS, 29 passed, lock compared, period goal held, record within 2%; mutant survivor 105; own-check tests 47 of 47 with the script of 5073389"
+23-power-report,468b472,signoff power (800 MHz),+58.4,0,+10.8,0,0,9224.4,52316,"power of release 1.2 at the workload by class, unit, gate and tree level from sign-off's per-instance power: cells 13.199 mW; 1,154 register gates of 8 bits on ICGx1 (2.39 pF of clock pins on the ungated tree, whose fifth level took 1.144 mW); 1,313 ungated flip-flops, 512 of them the write path's staging registers with no enable"
+23-power-report,468b472,signoff power (937.5 MHz),+52.3,0,+10.7,0,0,9124.4,50863,"the same for the 937.5 MHz grade: cells 15.302 mW, ungated tree 2.177 mW, register gates 0.372 mW"
+24-power-trials,working tree,800 MHz route,+94.8,0,+12.1,0,0,,,"trial D: gates by enable (181 ICGx2 of up to 64 bits), slew target 60 ps, RTL change for power, builder's own balance, no clock changes in repair: power_mw 31.524 (cells 11.524 mW, from 13.199); port insertion within 6.2 ps of release 1.2's; a skew bound (trials B, C) made the tree a level deeper and 40 ps later"
+24-power-trials,working tree,937.5 MHz route,+32.2,0,+12.0,0,0,,,"trial E: as D, with three of the five read-out gates clocked through a BUFx4f and u_bank_cd_0 through a BUFx10: power_mw 33.275 (cells 13.275 mW, from 15.302); insertion within 5.6 ps of release 1.2's; macros AB 9.3 to 16.9, CD 26.0 to 33.5 ps ahead of their collectors"
+25-signoff-release13,5c8ebd8,signoff (800 MHz),+52.3,0,+10.3,0,0,9012.2,51637,"make signoff from a clean clone with --record: SIGNOFF PASS, 28 passed, lock compared, power goal held (31.411 mW, cells 11.411 mW, 13.5% below release 1.2), own checks and final-netlist equivalence pass; port groups' insertion within 7.2 ps of release 1.2's; macro clock buffers BUFx8 after a first run failed electrical with the leaf's BUFx2"
+25-signoff-release13,5c8ebd8,signoff GRADE=937,+42.3,0,+10.1,0,0,8902.0,50236,"make GRADE=937 signoff from a clean clone with --record: SIGNOFF PASS as sangli_mma-937, 28 passed, period and power goals held (33.275 mW, cells 13.275 mW), own checks pass; insertion within 5.6 ps of release 1.2's; macros 9.3 to 33.5 ps ahead of their collectors"
