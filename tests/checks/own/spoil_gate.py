@@ -21,6 +21,7 @@ TWINS = {
     "AO33x2": "OA33x2", "OA33x2": "AO33x2",
     "AO211x2": "OA211x2", "OA211x2": "AO211x2",
     "AO332x1": "OA332x1", "OA332x1": "AO332x1",
+    "AO221x1": "OA221x2", "AO221x2": "OA221x2", "OA221x2": "AO221x2",
 }
 PASSED = re.compile(r"^(BUF|INV|HB)")
 OUTPUTS = ("Y", "CON", "SN", "QN", "Q")
