@@ -13,7 +13,8 @@ by ``make signoff`` and ``make GRADE=937 signoff`` from clean checkouts with
 with 28 checks passed and passed the project's own checks, the equivalence
 proof of the final netlist among them. Commit 2c7c062 adds the figures that
 those runs recorded and sets the 800 MHz grade's power goal to that layout's
-figure. The 800 MHz grade stays the default build.
+figure; the release run of each grade on its build at that commit (run 26)
+gave SIGNOFF PASS. The 800 MHz grade stays the default build.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +133,28 @@ that report (runs 23 to 25; the plan's review P1 to P5 in
    * - Sign-off
      - A goal on ``power_mw`` in each grade's configuration: 31.5 mW and
        33.3 mW, the figures of these layouts rounded up.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/sangli_mma.toml --release`` and the same with
+``-D variant=-937`` ran once each on the builds of run 25, from the same
+clean clones at commit 2c7c062, beside the locked limits (run 26). Their
+verdicts, as printed:
+
+::
+
+   SIGNOFF PASS sangli_mma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sangli_mma-937: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In each the lock check compared the locked files and pending rows and found
+the locked limits included, the goals held the power of each grade, the record
+check held the figures within 2%, and the default mutant draw left release
+1.2's survivor (105). The drc check passed its default draw and, on each build,
+the draws of seeds 1 to 3 (140 and 139 of the 294 windows in all). Commit
+87d8b4a after the release commit mends only an own-check test script (the gate
+spoiler's AO221/OA221 twins); with it, ``make own-check-tests`` passed all 50
+cases on both builds (run 26). CI passed 9 of 9 on a clean clone of 5c8ebd8.
 
 Open items and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~

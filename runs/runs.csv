@@ -29,3 +29,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 24-power-trials,working tree,937.5 MHz route,+32.2,0,+12.0,0,0,,,"trial E: as D, with three of the five read-out gates clocked through a BUFx4f and u_bank_cd_0 through a BUFx10: power_mw 33.275 (cells 13.275 mW, from 15.302); insertion within 5.6 ps of release 1.2's; macros AB 9.3 to 16.9, CD 26.0 to 33.5 ps ahead of their collectors"
 25-signoff-release13,5c8ebd8,signoff (800 MHz),+52.3,0,+10.3,0,0,9012.2,51637,"make signoff from a clean clone with --record: SIGNOFF PASS, 28 passed, lock compared, power goal held (31.411 mW, cells 11.411 mW, 13.5% below release 1.2), own checks and final-netlist equivalence pass; port groups' insertion within 7.2 ps of release 1.2's; macro clock buffers BUFx8 after a first run failed electrical with the leaf's BUFx2"
 25-signoff-release13,5c8ebd8,signoff GRADE=937,+42.3,0,+10.1,0,0,8902.0,50236,"make GRADE=937 signoff from a clean clone with --record: SIGNOFF PASS as sangli_mma-937, 28 passed, period and power goals held (33.275 mW, cells 13.275 mW), own checks pass; insertion within 5.6 ps of release 1.2's; macros 9.3 to 33.5 ps ahead of their collectors"
+26-release13,2c7c062,signoff --release (800 MHz),+52.3,0,+10.3,0,0,9012.2,51637,"release run on the build of run 25: SIGNOFF PASS, 29 passed, lock compared, power goal 31.5 mW held, record within 2%; mutant survivor 105; drc seeds 1 to 3 pass (140 of 294 windows with the default draw); own-check tests 50 of 50 with the script of 87d8b4a; CI 9 of 9 on a clean clone of 5c8ebd8"
+26-release13,2c7c062,signoff --release GRADE=937,+42.3,0,+10.1,0,0,8902.0,50236,"release run of sangli_mma-937 on the build of run 25: SIGNOFF PASS, 29 passed, period and power goals held, record within 2%; mutant survivor 105; drc seeds 1 to 3 pass (139 of 294 windows); own-check tests 50 of 50"
