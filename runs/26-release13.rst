@@ -107,3 +107,50 @@ with an empty HOME: 9 of 9 steps passed in 30 minutes beside the two record
 runs. On a clean clone of e2a9ff4 (records added) it passed its first seven
 steps and was then stopped during the 937.5 MHz grade's placement, to leave
 the cores to the release runs; it was not run again.
+
+Mutant draws after the RTL change
+---------------------------------
+
+Since the RTL changed for power, the mutants check ran again with seeds 1 to 5
+and 7 (``signoff run signoff/sangli_mma.toml --only mutants --seed N``, each
+with its own output folder), on a clone whose RTL and testbench are those of
+this release (the RTL of commit 7ee9ae0), beside the layout trials of run 24.
+Every draw passed its bars with the counts of run 16's extended testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All / control
+     - Survivors
+   * - default (runs 25 and 26)
+     - 30 of 30 / 19 of 20
+     - 105
+   * - seed 1
+     - 28 of 30 / 20 of 20
+     - 15, 20
+   * - seed 2
+     - 29 of 30 / 19 of 20
+     - 13, 99
+   * - seed 3
+     - 28 of 30 / 19 of 20
+     - 3, 16, 108
+   * - seed 4
+     - 29 of 30 / 18 of 20
+     - 29, 101, 108
+   * - seed 5
+     - 29 of 30 / 20 of 20
+     - 12
+   * - seed 7
+     - 29 of 30 / 18 of 20
+     - 10, 93, 108
+
+The survivors lie in the logic that run 16 lists, with its reasons (lane
+clock-gate enables, present flags and last-fetch terms, job done bits, the
+output counter's top bit, the C release and step select terms, the quiet
+window). Seed 3's control survivor is now 108 (``c_request_last`` inverted),
+of the same last-fetch terms as its 109 in run 16, and seed 7's 93
+(``accept`` stuck at 1 in the logic of ``job_a_done``) is of the same job done
+bits as its 94. Mutants drawn in the changed code were caught, among them the
+new condition of the CD staging register (``cd_valid``). These reasons were
+reached by reading the RTL, not proved.
