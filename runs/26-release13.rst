@@ -106,7 +106,9 @@ CI
 with an empty HOME: 9 of 9 steps passed in 30 minutes beside the two record
 runs. On a clean clone of e2a9ff4 (records added) it passed its first seven
 steps and was then stopped during the 937.5 MHz grade's placement, to leave
-the cores to the release runs; it was not run again.
+the cores to the release runs. On a clean clone of 606e5b4, the last commit of
+these records but one (it adds this paragraph), it passed 9 of 9 steps in 15
+minutes on an otherwise idle machine.
 
 Mutant draws after the RTL change
 ---------------------------------
