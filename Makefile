@@ -1,5 +1,6 @@
-# Sangli-MMA build. Run from the repository root; results go to build/, or to
-# build-937/ for the 937.5 MHz grade (make GRADE=937 ...).
+# Sangli-MMA build. Run from the repository root; results go to build/, to
+# build-937/ for the 937.5 MHz grade (make GRADE=937 ...), or to build-compact/ for
+# the compact-outline level (make GRADE=compact ...).
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -11,6 +12,8 @@ TOP := sangli_mma
 # Speed grade: 800 (800 MHz, the default build) or 937 (937.5 MHz), each built into
 # a folder of its own from the same RTL, floorplan and constraints. flow/grade_GRADE.mk
 # holds what the grade changes: the core clock's period and the macros' clock tap.
+# GRADE=compact builds the level sangli_mma-compact: the 800 MHz grade's netlist on a
+# smaller outline, whose settings flow/grade_compact.mk adds to the 800 MHz grade's.
 GRADE ?= 800
 ifeq ($(GRADE),800)
 BUILD := build
@@ -18,10 +21,16 @@ VARIANT :=
 else ifeq ($(GRADE),937)
 BUILD := build-937
 VARIANT := -937
+else ifeq ($(GRADE),compact)
+BUILD := build-compact
+VARIANT := -compact
 else
-$(error GRADE is 800 or 937, not '$(GRADE)')
+$(error GRADE is 800, 937 or compact, not '$(GRADE)')
 endif
 GRADE_MK := flow/grade_$(GRADE).mk
+# the settings that synthesis reads: the clock grade's file (the compact level has the
+# 800 MHz grade's netlist)
+SYNTH_MK := flow/grade_$(if $(filter compact,$(GRADE)),800,$(GRADE)).mk
 include $(GRADE_MK)
 export GRADE BUILD
 PLATFORM_OUT := $(BUILD)/platform/asap7_m7
@@ -32,7 +41,8 @@ include tools/flow.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
-FLOW_SCRIPTS := $(filter-out flow/view_% flow/timing_classes.tcl,$(sort $(wildcard flow/*.tcl))) flow/config.mk $(GRADE_MK) doc/notch_pins.csv
+FLOW_SCRIPTS := $(filter-out flow/view_% flow/timing_classes.tcl,$(sort $(wildcard flow/*.tcl))) flow/config.mk \
+	$(sort $(SYNTH_MK) $(GRADE_MK)) doc/notch_pins.csv
 # one sign-off configuration for both grades; the variant names the grade's level
 # (sangli_mma or sangli_mma-937) and its settings file
 SIGNOFF := signoff run signoff/$(TOP).toml $(if $(VARIANT),-D variant=$(VARIANT))
@@ -51,7 +61,7 @@ $(BUILD)/stamps/$(1).sha: FORCE $(3)
 	@cat $(2) | sha256sum > $$@.$$$$$$$$; if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
-.PHONY: power-report timing-classes signoff route handoff sim-bench all platform synth place floorplan-check check-tests equivalence equivalence-final bench function early \
+.PHONY: power-report timing-classes signoff grt route handoff sim-bench all platform synth place floorplan-check check-tests equivalence equivalence-final bench function early \
 	test unit unit-lane model-test ci picture clean FORCE
 FORCE:
 
@@ -75,7 +85,7 @@ $(MACRO_LIB): scripts/macro_lib.py
 	python3 scripts/macro_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
 
 # synthesis at the slow corner
-$(eval $(call stamp,synth,tools/synth.tcl tools/flow.mk $(RTL) $(SDC) $(GRADE_MK) flow/platform.tcl))
+$(eval $(call stamp,synth,tools/synth.tcl tools/flow.mk $(RTL) $(SDC) $(SYNTH_MK) flow/platform.tcl))
 synth: $(BUILD)/synth/$(TOP).v
 $(BUILD)/synth/$(TOP).v: $(BUILD)/stamps/synth.sha $(PLATFORM_OUT)/config.mk
 	mkdir -p $(SYNTH_DIR)
@@ -114,6 +124,11 @@ endef
 # The flow's make redoes every stage from synthesis unless told that the netlist
 # is up to date, and after the ECO only the steps past routing run.
 ORFS_KEEP := -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.sdc
+# clock tree and global route only, to judge a floorplan before detailed routing
+grt: $(ORFS_RESULTS)/3_place.def
+	$(ORFS) $(ORFS_KEEP) grt 2>&1 | tee $(BUILD)/grt.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
+	test -f $(ORFS_RESULTS)/5_1_grt.odb
+
 route: $(ORFS_RESULTS)/6_final.gds
 $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/3_place.def
 	$(ORFS) $(ORFS_KEEP) route 2>&1 | tee $(BUILD)/route.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
@@ -169,7 +184,7 @@ power-report:
 
 # the same check is seen to fail on spoiled copies of the placed design
 check-tests: $(ORFS_RESULTS)/3_place.def
-	tclsh tests/checks/run.tcl $< $(BUILD)/checks
+	PLATFORM_DIR=$(PLATFORM_OUT) tclsh tests/checks/run.tcl $< $(BUILD)/checks
 
 # equivalence of the placed netlist with the RTL
 $(BUILD)/pnr/$(TOP)_placed.v: $(ORFS_RESULTS)/3_place.def
@@ -242,9 +257,11 @@ doc/images/%.png:
 		IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > $(BUILD)/picture_$*.log 2>&1
 	convert $(BUILD)/$*_2400.png -resize 800x -colors 64 -strip $@
 
-# what CI runs on every landing, with the 937.5 MHz grade's placement and early sign-off
+# what CI runs on every landing, with the 937.5 MHz grade's placement and early sign-off,
+# and the compact-outline level's placement, floorplan check and early sign-off
 ci: test function place floorplan-check check-tests equivalence early
 	$(MAKE) --no-print-directory GRADE=937 place early
+	$(MAKE) --no-print-directory GRADE=compact place floorplan-check early
 
 clean:
 	rm -rf $(BUILD)/*

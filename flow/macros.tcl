@@ -47,6 +47,19 @@ set edge_gap 4.32
 set result_strip 8.64
 set corner_gap 6.0
 
+# A level may set the CD row's gap from the notch corner and its channel (MACRO_CD_CORNER_GAP,
+# MACRO_CD_CHANNEL, in um); release 1.3's row, 6 and 20 um, needs 71.1 um of east arm with
+# the fourth bank's halo and the core margin. The reason for a level's values stands in
+# its settings file.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set cd_corner_gap [setting MACRO_CD_CORNER_GAP $corner_gap]
+set cd_channel [setting MACRO_CD_CHANNEL $channel]
+
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
@@ -65,12 +78,20 @@ set x0 [snap_down [expr {$x1 - $back_gap - $macro_width}] 0.432]
 set columns(ab) [list [list $x0 R0] [list $x1 MY] [list $x2 R0] [list $x3 MY]]
 set row_y(ab) [snap_down [expr {$height - $edge_gap - $macro_height}] 2.16]
 
-set x0 [snap_up [expr {$notch_x + $corner_gap}] 0.432]
+set x0 [snap_up [expr {$notch_x + $cd_corner_gap}] 0.432]
 set x1 [snap_up [expr {$x0 + $macro_width + $back_gap}] 0.432]
-set x2 [snap_up [expr {$x1 + $macro_width + $channel}] 0.432]
+set x2 [snap_up [expr {$x1 + $macro_width + $cd_channel}] 0.432]
 set x3 [snap_up [expr {$x2 + $macro_width + $back_gap}] 0.432]
 set columns(cd) [list [list $x0 R0] [list $x1 MY] [list $x2 R0] [list $x3 MY]]
 set row_y(cd) [snap_down [expr {$notch_y - $result_strip - $macro_height}] 2.16]
+
+# the fourth CD bank and its halo stay inside the core, which keeps 1.08 um off the die edge
+set east_room [expr {double([$die xMax]) / $dbu - 1.08 - ($x3 + $macro_width + $halo)}]
+if {$east_room < -1e-6} {
+  utl::error FLW 923 [format "macros: the CD row ends %.3f um past the core's east edge" [expr {-$east_room}]]
+}
+puts [format "macros: CD row from %.3f um east of the notch corner, channel %.3f um, %.3f um to the core's east edge beyond the last halo" \
+  [expr {$x0 - $notch_x}] [expr {$x2 - $x1 - $macro_width}] $east_room]
 
 foreach kind {ab cd} {
   foreach name $banks($kind) column $columns($kind) {

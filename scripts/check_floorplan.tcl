@@ -98,10 +98,13 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / $outline_area}]
 set line [format "utilization %.1f%% (%.1f um2 of instances in %.1f um2 of outline)" \
   $utilization $cell_area $outline_area]
-if {$utilization > 60.0 || $utilization < 40.0} {
-  fail "$line, 40 to 60% expected"
+# the window, in %, from the level's settings (FLOORPLAN_UTILIZATION, low and high): 40 to 60
+# for the released grades
+lassign [setting FLOORPLAN_UTILIZATION {40 60}] low high
+if {$utilization > $high || $utilization < $low} {
+  fail "$line, $low to $high% expected"
 } else {
-  pass $line
+  pass "$line, window $low to $high%"
 }
 
 # macros: R0 or MY, so that their pins face the logic horizontally

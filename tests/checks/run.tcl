@@ -83,7 +83,10 @@ regsub -line {^(export MAX_ROUTING_LAYER\s*=\s*)\S+} $config {\1M8} bad_config
 lappend cases routing_above_m7 $bad_config {}
 
 # the placed DEF passes, every copy fails
-proc check {def config} {
+proc check {def config {output_name ""}} {
+  if {$output_name ne ""} {
+    upvar $output_name output
+  }
   set environment [list PLACED_DEF=$def]
   if {$config ne ""} {
     lappend environment FLOW_CONFIG=$config
@@ -101,13 +104,30 @@ proc check {def config} {
 
 set passed 0
 set failed 0
-lassign [check $good ""] rejected lines
+lassign [check $good "" good_output] rejected lines
 if {$rejected} {
   puts "FAIL placed DEF is rejected: [join $lines {; }]"
   incr failed
 } else {
   puts "ok   placed DEF passes"
   incr passed
+}
+
+# the outline scaled, at its proportions, so that utilization lies one point outside the
+# level's window (FLOORPLAN_UTILIZATION, or 40 to 60%) on either side
+if {![regexp {utilization ([0-9.]+)% .*window ([0-9.]+) to ([0-9.]+)%} $good_output -> used low high]} {
+  puts "FAIL no utilization and window in the check's output on the placed DEF"
+  incr failed
+} else {
+  foreach {name target} [list utilization_under_window [expr {$low - 1.0}] \
+                              utilization_over_window [expr {$high + 1.0}]] {
+    set scale [expr {sqrt($used / $target)}]
+    set scaled {}
+    foreach {x y} $numbers {
+      append scaled "( [expr {round($x * $scale)}] [expr {round($y * $scale)}] ) "
+    }
+    lappend cases $name {} [string map [list "DIEAREA $corners;" "DIEAREA $scaled;"] $def]
+  }
 }
 foreach {name config text} $cases {
   set def_path $good
@@ -121,7 +141,10 @@ foreach {name config text} $cases {
     write_file $config_path $config
   }
   lassign [check $def_path $config_path] rejected lines
-  if {$rejected} {
+  if {[string match utilization_* $name] && [lsearch -glob $lines "utilization *"] < 0} {
+    puts "FAIL $name is not rejected for its utilization: [join $lines {; }]"
+    incr failed
+  } elseif {$rejected} {
     puts "ok   $name is rejected: [join $lines {; }]"
     incr passed
   } else {
