@@ -61,7 +61,7 @@ $(BUILD)/stamps/$(1).sha: FORCE $(3)
 	@cat $(2) | sha256sum > $$@.$$$$$$$$; if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
-.PHONY: power-report timing-classes signoff grt route handoff sim-bench all platform synth place floorplan-check check-tests equivalence equivalence-final bench function early \
+.PHONY: power-report timing-classes signoff grt route build-compare handoff sim-bench all platform synth place floorplan-check check-tests equivalence equivalence-final bench function early \
 	test unit unit-lane model-test ci picture clean FORCE
 FORCE:
 
@@ -181,6 +181,12 @@ power-report:
 	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF) --netlist $(ORFS_RESULTS)/6_final.v \
 		--libs "$(wildcard $(PLATFORM_OUT)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*)" \
 		--out $(BUILD)/power/report.txt --gates $(BUILD)/power/gates.tsv
+
+# the final DEF, netlist and GDS against another build of the same level (BUILD_REFERENCE,
+# its flow results folder): DEF and netlist byte for byte, the GDS but for its header dates
+BUILD_REFERENCE ?=
+build-compare: $(ORFS_RESULTS)/6_final.gds
+	python3 scripts/build_compare.py $(if $(BUILD_REFERENCE),$(BUILD_REFERENCE),$(error BUILD_REFERENCE names no folder)) $(ORFS_RESULTS)
 
 # the same check is seen to fail on spoiled copies of the placed design
 check-tests: $(ORFS_RESULTS)/3_place.def

@@ -956,6 +956,74 @@ lie above a macro. The floorplan therefore keeps the macro rows near the fed
 edges (see "Placement"), with the wide M5 straps, and the figure that counts
 is sign-off's: 1.55% on both rails (run 09).
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The level ``sangli_mma-compact`` (``make GRADE=compact``) is the 800 MHz
+grade's netlist, clock, macros, pins and limits on a smaller L of the same
+proportions, for a SIMD floorplan whose vector register file fits a smaller
+notch. Its settings stand in ``flow/grade_compact.mk``; the shared scripts read
+them with the released grades' values as defaults, so the 800 MHz and
+937.5 MHz builds do not change.
+
+The outline is set so that the placed design (cells, taps and macros, as the
+floorplan check counts them) fills 70% of the L. Release 1.3's 800 MHz
+placement counts 10,736.5 µm² there (46.0% of its L). On the 0.432 µm grid of
+the width this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 800 MHz grade
+     - Compact level
+   * - Box W x H
+     - 206.928 x 137.700 µm, 28,494 µm²
+     - 167.184 x 111.240 µm, 18,597.5 µm²
+   * - L
+     - 23,343.2 µm²
+     - 15,234.8 µm²
+   * - Inner corner
+     - (123.984, 75.600) µm
+     - (100.224, 61.020) µm
+   * - Notch (the vector register file's room)
+     - 82.944 x 62.100 µm
+     - 66.960 x 50.220 µm
+   * - Utilization window of the floorplan check
+     - 40 to 60%
+     - 68.75 to 71.25% (70% within half a step of 2.5%)
+
+Pins keep their edges, layers and order. On the edge that faces east, 0.45 H
+less 1.08 µm at each corner is 48.06 µm, 1,001 M4 tracks for 267 pins (3.75 a
+pin), so the operand write pins stand 3 tracks apart, at 0.144 µm (the 800 MHz
+grade: 4 tracks, 0.192 µm). No strap runs on M4, so every track between the
+pins is free, but only two free tracks lie between neighbours, not three. The
+write strip between the AB row and that edge stays 14 µm wide. The result pins
+stand 4 tracks apart (0.192 µm, 5.0 tracks a pin; the 800 MHz grade: 6
+tracks). The op pins keep 0.384 µm and the south edge 1.92 µm.
+
+The macro rows keep their edges, orientations and 2 µm halos. The AB row is
+release 1.3's, 14 µm from the write edge (x 24.2 to 86.1 µm, y 71.3 to
+104.9 µm). The east arm is 66.96 µm wide, and release 1.3's CD row (6 µm from
+the inner corner, a 20 µm channel) needs 71.1 µm with the last halo and the
+core margin, so the CD row is designed again. Each bank has its 210 signal
+pins on one 33.6 µm side, on M4 at 0.144 µm, and each pin leaves on M4 to a
+vertical track, so a pin side needs vertical tracks beside it:
+
+* the first bank's pins face the inner corner, which is open to the west arm
+  below the notch, so the row starts 2.16 µm east of the corner (the halo on
+  the 0.432 µm grid);
+* the channel between the middle banks takes their two facing pin sides
+  (420 pins) at 14.1 µm, about 390 M3 and 290 M5 tracks;
+* the last bank's pins face east into the 7.8 µm left to the core's edge.
+
+The CD row then lies at x 102.4 to 158.3 µm, y 17.3 to 50.9 µm, 10.1 µm under
+the result edge, where the chip grid feeds its M7 straps. The global
+placement density is the cells' lower bound in the free core plus a fifth of
+the rest (0.818, against 0.60 in the released grades). The grid keeps the
+released pitches and widths.
+
 Timing budgets
 --------------
 

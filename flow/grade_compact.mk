@@ -33,6 +33,8 @@ export MACRO_CD_CHANNEL = 14.0
 # macros and halos taken out) plus a fifth of the rest, 0.818 (release 1.3: 0.60 at 46%).
 export PLACE_DENSITY_LB_ADDON = 0.20
 
-# The port skew check reports each port group's mean insertion; the level has its own
-# chip floorplan, so its reference is its own routed layout's, not release 1.2's.
-INSERTION_REFERENCE =
+# The level has a chip floorplan of its own, so the port skew check holds each port
+# group's mean insertion to the level's own routed layout (run 27), not to release 1.2's,
+# and the LEF view is compared with the level's own abstract.
+INSERTION_REFERENCE = doc/port_insertion_compact.csv
+LEF_REFERENCE = doc/lef_abstract_compact.txt
