@@ -30,6 +30,7 @@ foreach net_name {VDD VSS} {
 
   # each strap runs on to the die edge, where a pin covers its last stretch
   set ends 0
+  set strap_count 0
   foreach swire [$net getSWires] {
     set straps {}
     foreach box [$swire getWires] {
@@ -48,10 +49,22 @@ foreach net_name {VDD VSS} {
       if {$y_min > $bottom} {
         odb::dbSBox_create $swire $strap_layer $x_min $bottom $x_max $y_min STRIPE
       }
-      if {$y_max < $top} {
+      # A strap that straddles the notch corner's x ends at the inner corner, inside the L,
+      # where the chip grid cannot join it: it keeps the end that the grid gave it, with no
+      # pin there, and is fed from the south edge alone.
+      set ends_inside [expr {$x_min < $notch_x && $x_max > $notch_x}]
+      if {$ends_inside} {
+        puts [format "supply pins: %s strap at x %.3f to %.3f straddles the inner corner, fed from the south edge only" \
+          $net_name [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}]]
+      } elseif {$y_max < $top} {
         odb::dbSBox_create $swire $strap_layer $x_min $y_max $x_max $top STRIPE
       }
-      foreach {low high} [list $bottom [expr {$bottom + $pin_length}] [expr {$top - $pin_length}] $top] {
+      set shapes [list $bottom [expr {$bottom + $pin_length}]]
+      if {!$ends_inside} {
+        lappend shapes [expr {$top - $pin_length}] $top
+      }
+      incr strap_count
+      foreach {low high} $shapes {
         set pin [odb::dbBPin_create $port]
         odb::dbBox_create $pin $strap_layer $x_min $low $x_max $high
         $pin setPlacementStatus FIRM
@@ -62,7 +75,7 @@ foreach net_name {VDD VSS} {
   if {$ends == 0} {
     lappend failures "$net_name has no M7 strap"
   }
-  puts "supply pins: $net_name has $ends pin shapes at the ends of [expr {$ends / 2}] M7 straps"
+  puts "supply pins: $net_name has $ends pin shapes at the ends of $strap_count M7 straps"
 }
 
 # Strap share of the routing tracks inside the outline. A track is lost where a wire of the

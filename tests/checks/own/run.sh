@@ -150,7 +150,8 @@ case_run lef_no_obstructions 1 '^FAIL obstructions do not cover the L: M1 has no
   lef_check "$folder/lef/no_obstructions.lef"
 case_run lef_no_view 2 'cannot run: no file' lef_check "$folder/missing.lef"
 
-# LEF view against the committed abstract of the 800 MHz grade, and with one pin moved
+# LEF view against the level's committed abstract (LEF_REFERENCE, the 800 MHz grade's by
+# default), and with one pin moved
 compare="python3 scripts/lef_compare.py"
 reference=${LEF_REFERENCE:-doc/lef_abstract.txt}
 sed '0,/^ *RECT /s/^\( *RECT *[0-9.]* \)\([0-9.]*\)/\1999.9/' "$lef" > "$folder/lef/pin_moved.lef"
@@ -177,10 +178,11 @@ case_run port_skew_good 0 'port skew: .*PASS' env DESIGN_DEF="$def" SPEF="$spef"
 case_run port_skew_latency 1 '^FAIL SS op ' env DESIGN_DEF="$def" SPEF="$spef" PLATFORM_DIR="$platform" WORK="$folder/skew" \
   EXTRA_TCL=tests/checks/own/port_skew_latency.tcl $skew
 
-# Mean insertion of each port group against the committed figures of the grade, then
+# Mean insertion of each port group against the committed figures of the level
+# (INSERTION_REFERENCE and GRADE, release 1.2's of the 800 MHz grade by default), then
 # against a copy with one figure changed by 40 ps and a copy with an unparsed figure.
 grade=${GRADE:-800}
-reference=doc/port_insertion.csv
+reference=${INSERTION_REFERENCE:-doc/port_insertion.csv}
 awk -F, -v grade="$grade" '$1 == grade && $2 == "SS" && $3 == "wr" { $4 += 40 } { print }' OFS=, "$reference" \
   > "$folder/insertion_changed.csv"
 sed "s/^$grade,FF,op,.*/$grade,FF,op,one hundred/" "$reference" > "$folder/insertion_unparsed.csv"
