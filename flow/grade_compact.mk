@@ -34,7 +34,7 @@ export MACRO_CD_CHANNEL = 14.0
 export PLACE_DENSITY_LB_ADDON = 0.20
 
 # The level has a chip floorplan of its own, so the port skew check holds each port
-# group's mean insertion to the level's own routed layout (run 27), not to release 1.2's,
-# and the LEF view is compared with the level's own abstract.
+# group's mean insertion to the level's own routed layout, not to release 1.2's, and the
+# LEF view is compared with the level's own abstract (each file names its run).
 INSERTION_REFERENCE = doc/port_insertion_compact.csv
 LEF_REFERENCE = doc/lef_abstract_compact.txt

@@ -29,3 +29,18 @@ sangli_mma-937,setup_slack_ns,0.042291
 sangli_mma-937,synth_cells,41695
 sangli_mma-937,timed_endpoints,59092
 sangli_mma-937,wire_length_um,330683
+sangli_mma-compact,bench_cycles,3667
+sangli_mma-compact,bench_tile_cycles,264
+sangli_mma-compact,cell_area_um2,8908.67
+sangli_mma-compact,core_area_um2,18000.8
+sangli_mma-compact,die_area_um2,18597.5
+sangli_mma-compact,excepted_endpoints,58
+sangli_mma-compact,exceptions,12
+sangli_mma-compact,hold_slack_ns,0.010197
+sangli_mma-compact,max_delays_ns,1.25
+sangli_mma-compact,period_ns,1.25
+sangli_mma-compact,power_mw,31.3748
+sangli_mma-compact,setup_slack_ns,0.124856
+sangli_mma-compact,synth_cells,41338
+sangli_mma-compact,timed_endpoints,59092
+sangli_mma-compact,wire_length_um,335209

@@ -11,8 +11,16 @@ sdc = ["constraints/sangli_mma.func.sdc"]
 name = "shift"
 sdc = ["constraints/sangli_mma.shift.sdc"]
 
-# the specification's power ceiling for this level: not above the 800 MHz grade's
-# figure at the workload (goal 31.5 mW), until a routed layout of the level shows its own
+# the power that the level's routed layout shows at the workload (31.375 mW in all,
+# run 28), rounded up to 0.1 mW, so that no later change can lose it; the level's target
+# is no more than the 800 MHz grade's 31.5 mW
 [[goal]]
 figure = "power_mw"
-max = 31.5
+max = 31.4
+
+# the level's outline, the box of the routed layout that passed sign-off in run 28
+# (167.184 x 111.240 um, 18,597.548 um2), rounded up to 0.1 um2; the locked 28,494 um2
+# holds as well
+[[goal]]
+figure = "die_area_um2"
+max = 18597.6
