@@ -381,6 +381,63 @@ of the collectors that take their read data (the AB row 9 to 17 ps, the CD row
 they are clocked 78 to 125 ps after them. The chip's grid must serve the grade's higher current with the same
 joins as in "Supply".
 
+Compact outline level
+---------------------
+
+``sangli_mma-compact`` (``make GRADE=compact``, views in
+``build-compact/handoff`` with the same file names) is the 800 MHz grade's
+netlist, clock, function, pins and port budgets on a smaller L of the same
+proportions, for a SIMD floorplan whose vector register file fits the smaller
+notch. It has its own LEF abstract (``make GRADE=compact lef-compare`` holds
+its LEF view to ``doc/lef_abstract_compact.txt``), its own chip floorplan and
+its own insertion figures. Release 1.4, run 28, unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Bounding box
+     - 167.184 µm x 111.240 µm, 18,597.5 µm² (the 800 MHz grade's 28,494.0)
+   * - L area
+     - 15,234.8 µm², 70.3% filled by cells, taps and macros
+   * - Notch, the vector register file's room
+     - From the inner corner (100.224, 61.020) µm to the north-east corner,
+       66.960 µm x 50.220 µm
+   * - Operand write edge
+     - x = 100.224 µm, 267 pins on M4 at 0.144 µm, ``wr_valid`` centred at
+       y = 62.124 µm up to ``wr_data[255]`` at 100.428 µm
+   * - Result edge
+     - y = 61.020 µm, 271 pins on M5 at 0.192 µm, ``rd_valid`` centred at
+       x = 101.340 µm out to ``rd_data[255]`` at 153.180 µm
+   * - Op port
+     - West edge, 66 pins on M4 at 0.384 µm, y = 43.164 to 68.124 µm
+   * - Clocks, resets, ring, scan
+     - South edge, 42 pins on M5 at 1.92 µm, ``clk`` centred at x = 72.588 µm
+   * - Supply pins
+     - 3 µm M7 shapes at the strap ends on the south edge, the west arm's
+       north edge and the result edge: 57 for ``VDD`` and 58 for ``VSS``. The
+       ``VDD`` strap at x 99.712 to 100.256 µm straddles the inner corner's x
+       and ends inside the L, so it has a pin on the south edge only.
+   * - Mean insertion op, wr, rd, ring at SS
+     - 250.7, 254.3, 245.3, 76.2 ps (spread about each mean within -12.2 /
+       +13.9 ps)
+   * - The same at FF
+     - 125.8, 129.5, 126.0, 39.3 ps
+   * - Power, sustained workload, SS
+     - 31.4 mW (31.375; cells 11.375 mW, macros 20 mW)
+   * - Static IR drop from the block's pins, VDD / VSS
+     - 1.59% / 1.54%, so about 0.9% is left to the chip grid
+   * - Hold inside the block, both modes
+     - +10.2 ps at FF, +19.7 ps at TT, +24.0 ps at SS
+
+The CD row stands 10.1 µm under the result edge in the 66.96 µm east arm, so
+the joins on the result edge feed its straps as in the other grades, and the
+chip grid must join every supply pin there. The pins keep their order; the
+operand write pins stand 3 tracks apart, closer than in the released grades,
+so the vector register file's wires to them need the same 0.144 µm pitch.
+
 Open items
 ----------
 

@@ -1022,7 +1022,10 @@ The CD row then lies at x 102.4 to 158.3 µm, y 17.3 to 50.9 µm, 10.1 µm under
 the result edge, where the chip grid feeds its M7 straps. The global
 placement density is the cells' lower bound in the free core plus a fifth of
 the rest (0.818, against 0.60 in the released grades). The grid keeps the
-released pitches and widths.
+released pitches and widths. One ``VDD`` strap (x 99.712 to 100.256 µm)
+straddles the inner corner's x; it ends inside the L, where the chip grid
+cannot join it, so it gets no pin there and is fed from the south edge alone.
+The level's routed layout drops 1.59% on VDD and 1.54% on VSS (run 28).
 
 Timing budgets
 --------------

@@ -31,3 +31,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 25-signoff-release13,5c8ebd8,signoff GRADE=937,+42.3,0,+10.1,0,0,8902.0,50236,"make GRADE=937 signoff from a clean clone with --record: SIGNOFF PASS as sangli_mma-937, 28 passed, period and power goals held (33.275 mW, cells 13.275 mW), own checks pass; insertion within 5.6 ps of release 1.2's; macros 9.3 to 33.5 ps ahead of their collectors"
 26-release13,2c7c062,signoff --release (800 MHz),+52.3,0,+10.3,0,0,9012.2,51637,"release run on the build of run 25: SIGNOFF PASS, 29 passed, lock compared, power goal 31.5 mW held, record within 2%; mutant survivor 105; drc seeds 1 to 3 pass (140 of 294 windows with the default draw); own-check tests 50 of 50 with the script of 87d8b4a; CI 9 of 9 on a clean clone of 5c8ebd8"
 26-release13,2c7c062,signoff --release GRADE=937,+42.3,0,+10.1,0,0,8902.0,50236,"release run of sangli_mma-937 on the build of run 25: SIGNOFF PASS, 29 passed, period and power goals held, record within 2%; mutant survivor 105; drc seeds 1 to 3 pass (139 of 294 windows); own-check tests 50 of 50"
+27-compact-trials,4f8aea5,compact trial A route,+48.4,0,+12.1,0,0,,,"trials at placement and global route: A (CD row 2.16 um from the corner, 14.1 um channel) left no overflow after repair, tightest gcells 117% at the first CD bank's pin side, setup +44.1 ps at global route; B (16.4 um channel) left one edge over and +13.3 ps; A routed with no violation, 307 + 5 hold buffers; released grades rebuilt at 4f8aea5 equal to 5c8ebd8's"
+28-signoff-compact,846f553,signoff GRADE=compact,+124.9,0,+10.2,0,0,8908.7,50593,"make GRADE=compact signoff from a clean clone with --record: SIGNOFF PASS as sangli_mma-compact, 28 passed; 70.3% of the L, 18,597.5 um2 box; power 31.375 mW, IR 1.59/1.54%, SLVT 3.6%; own checks pass at 03de9a0 with the abstract and insertion reference written from this build; an earlier run at d064c76 found a supply pin inside the L; both released grades rebuilt at 846f553 equal to 5c8ebd8's"
