@@ -170,6 +170,11 @@ case_run platform_spacing_changed 1 "^FAIL lef/.*'SPACING 0.019 ; .*' where the 
 case_run platform_m6_removed 1 '^FAIL lef/.* names no removed layer: LAYER M6' $stack "$folder/platform/m6_removed"
 case_run platform_missing 2 'cannot run: .* is missing' $stack "$folder/missing_platform"
 
+# The level's insertion reference is taken here, and the variables are cleared so that
+# the cases below set them only where they mean to.
+insertion_reference=$insertion_reference
+unset INSERTION_REFERENCE INSERTION_GRADE
+
 # Skew at the port registers, and the same with 400 ps of latency on one of
 # them. A routed layout without the flow's SPEF is extracted once.
 skew="timeout 1800 openroad -exit -no_init scripts/port_skew.tcl"
@@ -182,7 +187,7 @@ case_run port_skew_latency 1 '^FAIL SS op ' env DESIGN_DEF="$def" SPEF="$spef" P
 # (INSERTION_REFERENCE and GRADE, release 1.2's of the 800 MHz grade by default), then
 # against a copy with one figure changed by 40 ps and a copy with an unparsed figure.
 grade=${GRADE:-800}
-reference=${INSERTION_REFERENCE:-doc/port_insertion.csv}
+reference=$insertion_reference
 awk -F, -v grade="$grade" '$1 == grade && $2 == "SS" && $3 == "wr" { $4 += 40 } { print }' OFS=, "$reference" \
   > "$folder/insertion_changed.csv"
 sed "s/^$grade,FF,op,.*/$grade,FF,op,one hundred/" "$reference" > "$folder/insertion_unparsed.csv"
