@@ -172,7 +172,7 @@ case_run platform_missing 2 'cannot run: .* is missing' $stack "$folder/missing_
 
 # The level's insertion reference is taken here, and the variables are cleared so that
 # the cases below set them only where they mean to.
-insertion_reference=$insertion_reference
+insertion_reference=${INSERTION_REFERENCE:-doc/port_insertion.csv}
 unset INSERTION_REFERENCE INSERTION_GRADE
 
 # Skew at the port registers, and the same with 400 ps of latency on one of
