@@ -394,3 +394,96 @@ is answered by the runs named.
      - Run 24: trials D and E within 6.2 ps at every group and corner; the
        check fails on a figure moved by 40 ps (own-check tests). Run 25: within 7.2 ps at 800 MHz and 5.6 ps at 937.5 MHz, SS and FF; the ring group, outside the window, moved by +19.2 ps (800 MHz) and -16.0 ps (937.5 MHz) at SS, stated in the integration notes.
      - covered
+
+Compact outline (release 1.4)
+-----------------------------
+
+The architecture plan's section "Compact outline (release 1.4)" was read
+against the floorplan, the shared scripts and the released builds before the
+work. Five findings concern what the smaller outline breaks and how the
+released grades are kept. Each is answered by the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - Release 1.3's CD row (6 µm from the inner corner, a 20 µm channel)
+       needs 71.1 µm of east arm with the last halo and the core margin; at
+       70% the east arm is about 67 µm, and the last bank would lie outside
+       the die.
+     - high
+     - The level's CD row is designed again from the macros' pin sides: 2.16
+       µm from the corner (the first bank's pins face the open inner corner),
+       a 14 µm channel for the two facing pin sides, 7.8 µm east of the last
+       bank; still under the result edge. The macro script stops if the CD row
+       ends past the core's east edge.
+     - Run 27: trial A places the row 5.84 µm inside the core's east edge;
+       its first global route's tightest gcells lie at the first bank's pin
+       side (117%), with no overflow left after repair; a 16 µm channel
+       (trial B) left overflow at the last bank and less setup slack. Run
+       28: sign-off's placement and macro items pass, no overflow after
+       repair, no routing violation.
+     - covered
+   * - C2
+     - Shared RTL, scripts and settings let the released 800 MHz and
+       937.5 MHz builds change.
+     - high
+     - No RTL change. The level's settings stand in its own files
+       (``flow/grade_compact.mk``, ``signoff/sangli_mma-compact.grade.toml``);
+       the macro script and the floorplan check read them with release 1.3's
+       values as defaults, and synthesis reads the 800 MHz grade's settings
+       for the level. Both released grades are rebuilt and their final DEF
+       and netlist compared with release 1.3's build of 5c8ebd8.
+     - Runs 27 and 28: clean checkouts of 4f8aea5 and of 846f553 (the last
+       change to a shared script) built both grades with release 1.3's final
+       DEF and netlist byte for byte and its GDS but for header dates
+       (``make build-compare``, whose tests fail on a changed DEF, netlist or
+       GDS body, a missing file and a broken GDS).
+     - covered
+   * - C3
+     - The operand write pins land at 3 tracks a pin (0.144 µm), below the
+       specification's "more than three free tracks a pin".
+     - medium
+     - The specification states the level's pitch (section "Compact
+       outline"); pin access on the write strip and the global route's
+       overflow there are acceptance items of the first trial.
+     - Run 27: no global-route marker in the write strip in either trial,
+       and detailed routing ended with no violation; run 28: sign-off's
+       routing and LVS pass on the level. The specification states 0.144 µm
+       (two free tracks between neighbours), below the released grades'
+       figure, as the plan accepts for this level.
+     - covered
+   * - C4
+     - The floorplan check's 40 to 60% window fails the level at 70%, and
+       widening it would loosen it for the released grades.
+     - medium
+     - The check takes its window from the level's settings
+       (``FLOORPLAN_UTILIZATION``): 68.75 to 71.25% for the level, 40 to 60%
+       by default. The check's tests scale the outline so that utilization
+       lies one point outside the window on either side; CI places the level
+       and runs its floorplan check and early sign-off.
+     - Run 28: the level at 70.3% in its window; the floorplan check's tests
+       (11 cases) pass on the level's and on the 800 MHz grade's placement,
+       the two window cases among them. Run 29: CI passed 12 of 12 steps on
+       a clean clone, the level's placement, floorplan check and early
+       sign-off among them.
+     - covered
+   * - C5
+     - A die-area goal at the planned box holds a figure that no layout has
+       shown.
+     - medium
+     - Only the locked 28,494 µm² holds until a routed layout of the level
+       passes sign-off; the level's goals on ``die_area_um2`` and
+       ``power_mw`` are then written at that layout's figures.
+     - Run 28: the record run held only the locked outline goal; the
+       release commit then wrote ``die_area_um2`` at most 18,597.6 µm² and
+       ``power_mw`` at most 31.4 mW from that layout; run 29: the release
+       run's goals item passed 4 of 4 (18,597.5 µm², 31.375 mW).
+     - covered

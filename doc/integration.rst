@@ -443,7 +443,8 @@ Open items
 
 Both grades are signed off: the whole sign-off run of each from a clean
 checkout gave SIGNOFF PASS (release 1.3, run 25), and so did the release runs
-(run 26).
+(run 26). The compact-outline level is signed off too: SIGNOFF PASS from a
+clean checkout (release 1.4, run 28) and in its release run (run 29).
 Hold is at least 10 ps at every corner in both modes inside the block, in
 either grade, so no input needs flat timing at the parent for hold. What
 stays with the parent:

@@ -1,6 +1,94 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of Sangli-MMA adds the compact-outline level
+``sangli_mma-compact`` (``make GRADE=compact``): release 1.3's RTL, 800 MHz
+clock, macros, function, pins and locked limits on an L of the same
+proportions, a third smaller, for a SIMD floorplan whose vector register file
+fits the smaller notch (66.960 x 50.220 µm). It is commit 77774cd. The level's
+build is that of commit 846f553, made by ``make GRADE=compact signoff`` from a
+clean checkout with ``SIGNOFF_FLAGS=--record`` (run 28): SIGNOFF PASS with 28
+checks passed. Its own checks passed on that build once its LEF abstract and
+insertion reference had been written from it (commit 03de9a0). Commit 77774cd
+adds the recorded figures and the level's goals on its outline (18,597.6 µm²)
+and power (31.4 mW); the release run of the level on its build at that commit
+gave SIGNOFF PASS with 29 checks passed, drc passed with seeds 1 to 3, and the
+own-check tests passed all 50 cases with the test script as mended after the
+release commit (06629fb, run 29). The 800 MHz grade (the default build) and
+the 937.5 MHz grade are release 1.3's: rebuilt from 846f553, both have release
+1.3's final DEF and netlist byte for byte and its GDS but for header dates
+(run 28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 1.3, 800 MHz
+     - 1.4, compact level
+   * - Outline (box); L
+     - 206.928 x 137.700 µm, 28,494.0 µm²; 23,343.2 µm²
+     - 167.184 x 111.240 µm, 18,597.5 µm²; 15,234.8 µm²
+   * - Notch
+     - 82.944 x 62.100 µm
+     - 66.960 x 50.220 µm
+   * - Placed utilization of the L
+     - 46.0%
+     - 70.3%
+   * - Operand write pin pitch
+     - 0.192 µm (4 tracks)
+     - 0.144 µm (3 tracks)
+   * - Setup, SS, func
+     - +52.3 ps
+     - +124.9 ps
+   * - Hold, both modes, FF / TT / SS
+     - +10.3 / +19.7 / +27.5 ps
+     - +10.2 / +19.7 / +24.0 ps
+   * - Mean insertion of op, wr, rd, SS
+     - 263.9, 256.5, 256.3 ps
+     - 250.7, 254.3, 245.3 ps
+   * - The same at FF
+     - 133.7, 131.8, 131.5 ps
+     - 125.8, 129.5, 126.0 ps
+   * - Power, sustained workload, SS
+     - 31.4 mW (cells 11.4)
+     - 31.4 mW (31.375; cells 11.4)
+   * - Static IR drop, VDD / VSS
+     - 1.36% / 1.40%
+     - 1.59% / 1.54%
+   * - SLVT share
+     - 2.0%
+     - 3.6%
+   * - Wire length
+     - 351,352 µm
+     - 335,209 µm
+   * - Cells placed; hold buffers
+     - 51,637; 339
+     - 50,593; 347
+
+What changed for the builds:
+
+* ``flow/grade_compact.mk`` and ``signoff/sangli_mma-compact.grade.toml``
+  hold the level's settings and goals; the macro script reads the CD row's
+  corner gap and channel, and the floorplan check its utilization window,
+  from the level's settings, with the released values as defaults.
+* The supply pin script leaves a pin off the inner end of an M7 strap that
+  straddles the notch corner's x (one such strap in the compact level, none
+  in the released grades).
+* ``make grt`` stops after global route; ``make build-compare`` compares a
+  rebuilt layout with another build; CI places the compact level and runs its
+  floorplan check and early sign-off.
+
+Open, for the level: the operand write pins keep two free tracks between
+neighbours, not three; one ``VDD`` strap at the inner corner is fed from the
+south edge only; the level's insertion differs from the released grades' (it
+has a chip floorplan of its own); the findings of release 1.3 on the 937.5
+MHz grade's macro clocks, the drc windows and the 2.93 mW study stay open as
+release 1.3 left them.
+
 Release 1.3
 -----------
 

@@ -1,5 +1,5 @@
 28: compact-outline level signed off from a clean checkout; released grades rebuilt unchanged
-==========================================================================================
+=============================================================================================
 
 ``make GRADE=compact signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of
 commit 846f553 with an empty HOME and 8 threads, beside the locked limits.
