@@ -69,4 +69,5 @@ the 800 MHz grade's test, function, place, floorplan-check (and its tests),
 equivalence and early sign-off, the 937.5 MHz grade's place and early
 sign-off, and the compact level's place (117 s), floorplan check (11 s) and
 early sign-off (276 s). The commits after 6d581f4 change the own-check test
-script and documents only.
+script and documents only; CI on a clean clone of a74be64, with these records,
+passed 12 of 12 steps again in 28 minutes with nothing else running.
