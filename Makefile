@@ -1,6 +1,7 @@
 # Sangli-MMA build. Run from the repository root; results go to build/, to
-# build-937/ for the 937.5 MHz grade (make GRADE=937 ...), or to build-compact/ for
-# the compact-outline level (make GRADE=compact ...).
+# build-937/ for the 937.5 MHz grade (make GRADE=937 ...), to build-compact/ for the
+# compact-outline level (make GRADE=compact ...), or to build-937-compact/ for the
+# 937.5 MHz grade on the compact outline (make GRADE=937-compact ...).
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -14,6 +15,9 @@ TOP := sangli_mma
 # holds what the grade changes: the core clock's period and the macros' clock tap.
 # GRADE=compact builds the level sangli_mma-compact: the 800 MHz grade's netlist on a
 # smaller outline, whose settings flow/grade_compact.mk adds to the 800 MHz grade's.
+# GRADE=937-compact builds the level sangli_mma-937-compact: the 937.5 MHz grade's netlist
+# on the same outline (flow/grade_937-compact.mk). Both compact levels read the outline's
+# settings from one file, flow/compact_outline.mk.
 GRADE ?= 800
 ifeq ($(GRADE),800)
 BUILD := build
@@ -24,13 +28,19 @@ VARIANT := -937
 else ifeq ($(GRADE),compact)
 BUILD := build-compact
 VARIANT := -compact
+else ifeq ($(GRADE),937-compact)
+BUILD := build-937-compact
+VARIANT := -937-compact
 else
-$(error GRADE is 800, 937 or compact, not '$(GRADE)')
+$(error GRADE is 800, 937, compact or 937-compact, not '$(GRADE)')
 endif
 GRADE_MK := flow/grade_$(GRADE).mk
-# the settings that synthesis reads: the clock grade's file (the compact level has the
-# 800 MHz grade's netlist)
-SYNTH_MK := flow/grade_$(if $(filter compact,$(GRADE)),800,$(GRADE)).mk
+# the settings that synthesis reads: the clock grade's file (each compact level has its
+# clock grade's netlist: compact the 800 MHz grade's, 937-compact the 937.5 MHz grade's)
+SYNTH_MK := flow/grade_$(patsubst compact,800,$(patsubst %-compact,%,$(GRADE))).mk
+# settings files that a grade's file includes beside its clock grade's add themselves to
+# STAMPED_MK (flow/compact_outline.mk), and the placement stamp hashes them
+STAMPED_MK :=
 include $(GRADE_MK)
 export GRADE BUILD
 PLATFORM_OUT := $(BUILD)/platform/asap7_m7
@@ -42,9 +52,9 @@ include tools/flow.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 FLOW_SCRIPTS := $(filter-out flow/view_% flow/timing_classes.tcl,$(sort $(wildcard flow/*.tcl))) flow/config.mk \
-	$(sort $(SYNTH_MK) $(GRADE_MK)) doc/notch_pins.csv
-# one sign-off configuration for both grades; the variant names the grade's level
-# (sangli_mma or sangli_mma-937) and its settings file
+	$(sort $(SYNTH_MK) $(GRADE_MK) $(STAMPED_MK)) doc/notch_pins.csv
+# one sign-off configuration for every level; the variant names the level (sangli_mma,
+# sangli_mma-937, sangli_mma-compact or sangli_mma-937-compact) and its settings file
 SIGNOFF := signoff run signoff/$(TOP).toml $(if $(VARIANT),-D variant=$(VARIANT))
 
 ORFS_RESULTS := $(BUILD)/pnr/results/asap7/$(TOP)/base
@@ -264,10 +274,11 @@ doc/images/%.png:
 	convert $(BUILD)/$*_2400.png -resize 800x -colors 64 -strip $@
 
 # what CI runs on every landing, with the 937.5 MHz grade's placement and early sign-off,
-# and the compact-outline level's placement, floorplan check and early sign-off
+# and each compact-outline level's placement, floorplan check and early sign-off
 ci: test function place floorplan-check check-tests equivalence early
 	$(MAKE) --no-print-directory GRADE=937 place early
 	$(MAKE) --no-print-directory GRADE=compact place floorplan-check early
+	$(MAKE) --no-print-directory GRADE=937-compact place floorplan-check early
 
 clean:
 	rm -rf $(BUILD)/*

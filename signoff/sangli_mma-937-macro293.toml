@@ -1,10 +1,12 @@
-# Study of the 937.5 MHz grade, not a sign-off: power and static IR drop with each
+# Study of a 937.5 MHz level, not a sign-off: power and static IR drop with each
 # register-file macro at 2.93 mW (its 2.5 mW scaled by 937.5/800), an estimate
-# beside the grade's sign-off at the specification's 2.5 mW. It cannot include the
+# beside the level's sign-off at the specification's 2.5 mW. It cannot include the
 # locked limits, which fix the macro at 2.5 mW, so it repeats the keys that power
-# and ir read. Run it with --only power,ir and an output folder of its own.
+# and ir read. Run it with --only power,ir and an output folder of its own; the
+# variable 'variant' picks the level as in signoff/sangli_mma.toml (-937 by default,
+# -937-compact for the 937.5 MHz grade on the compact outline).
 include = "signoff/sangli_mma.common.toml"
-name = "sangli_mma-937-macro293"
+name = "sangli_mma$variant-macro293"
 kind = "block"
 kit = "asap7"
 design = "design.json"
@@ -22,7 +24,8 @@ macro_mw.fakeregfile_128x64 = 2.93
 workload = "test=workload +period_ns=1.0666"
 
 [vars]
-build = "build-937"
+variant = "-937"
+build = "build$variant"
 stage = "6_final"
 results = "$build/pnr/results/asap7/sangli_mma/base"
 netlist = "$build/synth/sangli_mma.v"

@@ -24,3 +24,12 @@ max = 31.4
 [[goal]]
 figure = "die_area_um2"
 max = 18597.6
+
+# The requirements share the static IR-drop limit between the levels of a hierarchy, and
+# both compact-outline levels drop into one chip floorplan on one chip grid, so they keep
+# one split of the 2.5%: 1.8% per rail in the block (each macro at 2.5 mW) and 0.7% in the
+# chip's grid. Sign-off takes no tighter ir_drop_pct here (an included file has set it),
+# so this goal holds the block's share on the worst rail.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.8
