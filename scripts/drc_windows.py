@@ -1,21 +1,33 @@
 """Lists the windows that sign-off drc runs checked, from the clips in their drc folders.
 
-usage: python drc_windows.py COLUMNS ROWS DRC_FOLDER [DRC_FOLDER ...]
+usage: python drc_windows.py [--notch X Y] COLUMNS ROWS DRC_FOLDER [DRC_FOLDER ...]
 Each clip is placed on the COLUMNS x ROWS grid of the die by the centre of its
 window-sized layers. Prints each folder's windows as column:row, how many an earlier
 folder had checked too, and the count of distinct windows.
+
+With --notch X Y (um, the notch's inner corner of an L whose notch lies to the north-east),
+the windows that lie wholly in the notch hold no layout: they are listed as empty, a clip
+that falls on one stops the script, and the windows that hold layout but were in no
+folder are listed as unchecked. Exit 1 if any is left unchecked.
 """
 import glob
 import os
-import re
 import statistics
 import sys
 
 import klayout.db as db
 
-columns, rows = int(sys.argv[1]), int(sys.argv[2])
+args = sys.argv[1:]
+notch = None
+if args[:1] == ["--notch"]:
+    notch = (float(args[1]), float(args[2]))
+    args = args[3:]
+if len(args) < 3:
+    sys.exit(__doc__)
+columns, rows = int(args[0]), int(args[1])
 seen = []
-for folder in sys.argv[3:]:
+die_size = None
+for folder in args[2:]:
     clips = glob.glob(os.path.join(folder, "window*.gds"))
     if not clips:
         sys.exit(f"drc windows: no window*.gds in {folder}")
@@ -25,6 +37,11 @@ for folder in sys.argv[3:]:
         layout.read(clip)
         top = layout.top_cell()
         die = top.dbbox()
+        if die_size is None:
+            die_size = (die.width(), die.height())
+        elif abs(die.width() - die_size[0]) > 1e-3 or abs(die.height() - die_size[1]) > 1e-3:
+            sys.exit(f"drc windows: {clip} has a die of {die.width()} x {die.height()} um, "
+                     f"not {die_size[0]} x {die_size[1]} um")
         centres = []
         for index in layout.layer_indexes():
             box = top.dbbox_per_layer(index)
@@ -41,4 +58,27 @@ for folder in sys.argv[3:]:
     print(f"drc windows: {folder}: {len(cells)} windows, {shared} of them checked before")
     print("  " + " ".join(f"{c}:{r}" for c, r in sorted(cells, key=lambda cell: (cell[1], cell[0]))))
     seen.append(cells)
-print(f"drc windows: {len(set().union(*seen))} of {columns * rows} windows checked in all")
+checked = set().union(*seen)
+
+
+def listing(cells):
+    return " ".join(f"{c}:{r}" for c, r in sorted(cells, key=lambda cell: (cell[1], cell[0])))
+
+
+if notch is None:
+    print(f"drc windows: {len(checked)} of {columns * rows} windows checked in all")
+    sys.exit(0)
+
+width, height = die_size
+empty = {(c, r) for c in range(columns) for r in range(rows)
+         if c * width / columns >= notch[0] - 1e-6 and r * height / rows >= notch[1] - 1e-6}
+drawn_empty = checked & empty
+if drawn_empty:
+    sys.exit(f"drc windows: clips fall on windows wholly in the notch: {listing(drawn_empty)}")
+holding = columns * rows - len(empty)
+unchecked = {(c, r) for c in range(columns) for r in range(rows)} - empty - checked
+print(f"drc windows: {len(empty)} windows lie wholly in the notch from ({notch[0]}, {notch[1]}) um "
+      f"and hold no layout: {listing(empty)}")
+print(f"drc windows: {len(checked)} of the {holding} windows that hold layout checked in all, "
+      f"{len(unchecked)} unchecked" + (f": {listing(unchecked)}" if unchecked else ""))
+sys.exit(1 if unchecked else 0)

@@ -1,0 +1,86 @@
+"""scripts/drc_windows.py on made-up clips of a 40 x 30 um L die with its notch from
+(20, 15) um on a 4 x 3 grid: full coverage passes, an unchecked window, a clip in the notch,
+an empty folder and a clip without a window-sized layer fail."""
+import subprocess
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPT = ROOT / "scripts" / "drc_windows.py"
+
+
+def clip(folder, index, column, row, window=True):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("TOP")
+    outline = layout.layer(235, 0)
+    top.shapes(outline).insert(db.DBox(0, 0, 40, 30))
+    if window:
+        shapes = layout.layer(19, 0)
+        top.shapes(shapes).insert(db.DBox(column * 10 + 2, row * 10 + 2, column * 10 + 8, row * 10 + 8))
+    folder.mkdir(parents=True, exist_ok=True)
+    layout.write(str(folder / f"window{index}.gds"))
+
+
+def run(*args):
+    return subprocess.run([sys.executable, str(SCRIPT), *map(str, args)], capture_output=True, text=True)
+
+
+# windows wholly in the notch: columns 2 and 3 of rows 2 (x >= 20, y >= 20)
+LAYOUT = [(c, r) for r in range(3) for c in range(4) if not (c >= 2 and r >= 2)]
+
+
+def draws(tmp_path, cells_by_draw):
+    folders = []
+    for number, cells in enumerate(cells_by_draw):
+        folder = tmp_path / f"seed{number}"
+        for index, (column, row) in enumerate(cells):
+            clip(folder, index, column, row)
+        folders.append(folder)
+    return folders
+
+
+def test_full_coverage_passes(tmp_path):
+    folders = draws(tmp_path, [LAYOUT[:5], LAYOUT[4:]])
+    result = run("--notch", 20, 15, 4, 3, *folders)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "2 windows lie wholly in the notch" in result.stdout
+    assert "2:2 3:2" in result.stdout
+    assert "10 of the 10 windows that hold layout checked in all, 0 unchecked" in result.stdout
+
+
+def test_unchecked_window_fails(tmp_path):
+    folders = draws(tmp_path, [LAYOUT[:-1]])
+    result = run("--notch", 20, 15, 4, 3, *folders)
+    assert result.returncode == 1
+    assert "1 unchecked: 1:2" in result.stdout
+
+
+def test_clip_in_notch_fails(tmp_path):
+    folders = draws(tmp_path, [LAYOUT + [(3, 2)]])
+    result = run("--notch", 20, 15, 4, 3, *folders)
+    assert result.returncode != 0
+    assert "wholly in the notch: 3:2" in result.stderr
+
+
+def test_empty_folder_fails(tmp_path):
+    (tmp_path / "none").mkdir()
+    result = run("--notch", 20, 15, 4, 3, tmp_path / "none")
+    assert result.returncode != 0
+    assert "no window*.gds" in result.stderr
+
+
+def test_clip_without_window_fails(tmp_path):
+    clip(tmp_path / "bad", 0, 0, 0, window=False)
+    result = run(4, 3, tmp_path / "bad")
+    assert result.returncode != 0
+    assert "no window-sized layer" in result.stderr
+
+
+def test_without_notch_counts_all(tmp_path):
+    folders = draws(tmp_path, [LAYOUT[:3]])
+    result = run(4, 3, *folders)
+    assert result.returncode == 0
+    assert "3 of 12 windows checked in all" in result.stdout
