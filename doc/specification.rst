@@ -962,9 +962,12 @@ Compact outline
 The level ``sangli_mma-compact`` (``make GRADE=compact``) is the 800 MHz
 grade's netlist, clock, macros, pins and limits on a smaller L of the same
 proportions, for a SIMD floorplan whose vector register file fits a smaller
-notch. Its settings stand in ``flow/grade_compact.mk``; the shared scripts read
-them with the released grades' values as defaults, so the 800 MHz and
-937.5 MHz builds do not change.
+notch. The outline's layout settings (outline width, CD row, placement
+density, floorplan window, LEF reference) stand in ``flow/compact_outline.mk``,
+which both compact-outline levels read (section "Fast compact level"), and the
+level's own in ``flow/grade_compact.mk``; the shared scripts read them with the
+released grades' values as defaults, so the 800 MHz and 937.5 MHz builds do
+not change.
 
 The outline is set so that the placed design (cells, taps and macros, as the
 floorplan check counts them) fills 70% of the L. Release 1.3's 800 MHz
@@ -1026,6 +1029,36 @@ released pitches and widths. One ``VDD`` strap (x 99.712 to 100.256 µm)
 straddles the inner corner's x; it ends inside the L, where the chip grid
 cannot join it, so it gets no pin there and is fed from the south edge alone.
 The level's routed layout drops 1.59% on VDD and 1.54% on VSS (run 28).
+
+Fast compact level
+~~~~~~~~~~~~~~~~~~
+
+The level ``sangli_mma-937-compact`` (``make GRADE=937-compact``) is the
+937.5 MHz grade's netlist (synthesis at 1.0666 ns, the same RTL and settings,
+byte for byte), clock, constraints, uncertainties and port budgets on the
+compact outline: the same box, notch, macro rows, halos, pins, grid and supply
+pins, read from the same ``flow/compact_outline.mk``, so that its LEF abstract
+is the compact level's and both speed grades drop into one chip floorplan. Its
+own settings stand in ``flow/grade_937-compact.mk`` and
+``signoff/sangli_mma-937-compact.grade.toml``:
+
+* repair keeps 40 ps of setup in the flow's estimate (the large grade: 20 ps).
+  With 20 ps the routed layout kept the ports class at +18.0 ps, below the
+  large layout's, since repair stops once every path has its margin in the
+  flow's estimate and routing takes about 10 ps more (run 30);
+* the macros take the large grade's clock tap, three buffers up the tree
+  through a BUFx12f (a BUFx10 for ``u_bank_cd_0``), which on this level's tree
+  clocks the AB row ahead of its collectors, as in the large grade; two
+  buffers up put the AB row after its collectors (run 30);
+* no clock trim: the level's port groups keep the insertion that its tree
+  gives, and its routed layout is its own insertion reference
+  (``doc/port_insertion_937_compact.csv``).
+
+Static IR drop. The requirements share the 2.5% limit between the levels of a
+hierarchy, and both compact levels drop into one chip floorplan on one chip
+grid, so they keep one split: at most 1.8% per rail in the block, each macro at
+2.5 mW, and 0.7% in the chip's grid. A goal on ``ir_drop_pct`` (the worse
+rail) holds the block's share in each compact level's sign-off configuration.
 
 Timing budgets
 --------------

@@ -22,6 +22,14 @@ sdc = ["constraints/sangli_mma.shift.sdc"]
 figure = "period_clk_ns"
 max = 1.0666
 
+# the power that the level's routed layout shows at the workload (33.515 mW in all, run 30's
+# layout T2, which the record run of run 31 rebuilds), rounded up to 0.1 mW, so that no
+# later change can lose it; the level is aimed at no more than 33.3 mW, and the 0.2 mW
+# above that aim is stated to the chip in the integration notes
+[[goal]]
+figure = "power_mw"
+max = 33.6
+
 # the compact outline's box (167.184 x 111.240 um, 18,597.548 um2), rounded up to 0.1 um2;
 # the locked 28,494 um2 holds as well
 [[goal]]
