@@ -29,6 +29,21 @@ sangli_mma-937,setup_slack_ns,0.042291
 sangli_mma-937,synth_cells,41695
 sangli_mma-937,timed_endpoints,59092
 sangli_mma-937,wire_length_um,330683
+sangli_mma-937-compact,bench_cycles,3667
+sangli_mma-937-compact,bench_tile_cycles,264
+sangli_mma-937-compact,cell_area_um2,9002.39
+sangli_mma-937-compact,core_area_um2,18000.8
+sangli_mma-937-compact,die_area_um2,18597.5
+sangli_mma-937-compact,excepted_endpoints,58
+sangli_mma-937-compact,exceptions,12
+sangli_mma-937-compact,hold_slack_ns,0.01008
+sangli_mma-937-compact,max_delays_ns,2.3166
+sangli_mma-937-compact,period_ns,1.0666
+sangli_mma-937-compact,power_mw,33.5146
+sangli_mma-937-compact,setup_slack_ns,0.0561
+sangli_mma-937-compact,synth_cells,41695
+sangli_mma-937-compact,timed_endpoints,59092
+sangli_mma-937-compact,wire_length_um,324463
 sangli_mma-compact,bench_cycles,3667
 sangli_mma-compact,bench_tile_cycles,264
 sangli_mma-compact,cell_area_um2,8908.67
