@@ -1,6 +1,8 @@
 """scripts/drc_windows.py on made-up clips of a 40 x 30 um L die with its notch from
 (20, 15) um on a 4 x 3 grid: full coverage passes, an unchecked window, a clip in the notch,
-an empty folder and a clip without a window-sized layer fail."""
+an empty folder and a clip without a window-sized layer fail; a clip whose window holds
+layout only at its west side, with whole cells reaching into the western neighbour, is
+placed at its own window, and a clip whose shapes overlap two windows equally fails."""
 import subprocess
 import sys
 from pathlib import Path
@@ -84,3 +86,34 @@ def test_without_notch_counts_all(tmp_path):
     result = run(4, 3, *folders)
     assert result.returncode == 0
     assert "3 of 12 windows checked in all" in result.stdout
+
+
+def edge_clip(folder, index, boxes):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("TOP")
+    top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 40, 30))
+    for layer, box in enumerate(boxes, start=1):
+        top.shapes(layout.layer(layer, 0)).insert(db.DBox(*box))
+    folder.mkdir(parents=True, exist_ok=True)
+    layout.write(str(folder / f"window{index}.gds"))
+
+
+def test_edge_window_placed_at_its_own_cell(tmp_path):
+    # window 1:1 (x 10 to 20) holds layout only from x 10 to 12; three cells reach back into
+    # window 0:1, so the median of the layers' centres (x 9.25) lies in 0:1; all four shapes
+    # overlap 1:1, three overlap 0:1
+    boxes = [(7, 12, 11.5, 18), (7.5, 12, 11, 18), (8, 12, 10.5, 18), (11, 12, 12, 18)]
+    edge_clip(tmp_path / "edge", 0, boxes)
+    clip(tmp_path / "edge", 1, 0, 1)
+    result = run(4, 3, tmp_path / "edge")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "2 windows, 0 of them checked before" in result.stdout
+    assert "0:1 1:1" in result.stdout
+
+
+def test_clip_on_two_windows_equally_fails(tmp_path):
+    edge_clip(tmp_path / "tie", 0, [(8, 12, 12, 18)])
+    result = run(4, 3, tmp_path / "tie")
+    assert result.returncode != 0
+    assert "equally often" in result.stderr
