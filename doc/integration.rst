@@ -428,7 +428,9 @@ its own insertion figures. Release 1.4, run 28, unless another run is named.
    * - Power, sustained workload, SS
      - 31.4 mW (31.375; cells 11.375 mW, macros 20 mW)
    * - Static IR drop from the block's pins, VDD / VSS
-     - 1.59% / 1.54%, so about 0.9% is left to the chip grid
+     - 1.59% / 1.54%, within the block's share of 1.8% of the split that both
+       compact levels keep (section "Fast compact level"); 0.7% is left to the
+       chip grid
    * - Hold inside the block, both modes
      - +10.2 ps at FF, +19.7 ps at TT, +24.0 ps at SS
 
@@ -438,15 +440,78 @@ chip grid must join every supply pin there. The pins keep their order; the
 operand write pins stand 3 tracks apart, closer than in the released grades,
 so the vector register file's wires to them need the same 0.144 µm pitch.
 
+Fast compact level
+------------------
+
+``sangli_mma-937-compact`` (``make GRADE=937-compact``, views in
+``build-937-compact/handoff`` with the same file names) is the 937.5 MHz
+grade's netlist, clock, constraints and port budgets on the compact outline,
+for the same SIMD floorplan as ``sangli_mma-compact``: both compact levels
+share one LEF abstract (``make GRADE=937-compact lef-compare`` holds the
+level's LEF view to ``doc/lef_abstract_compact.txt``, 2,722 entries equal),
+so the box, notch, pins, layers and supply pins above hold for either, and a
+chip can take either speed grade into the same notch. What differs is timing,
+clock insertion and power. Release 1.5, run 31, unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``sangli_mma-937-compact``
+     - Difference from ``sangli_mma-compact``
+   * - Clock
+     - ``clk`` 1.0666 ns in func, 10 ns in shift; ``ring_clk`` 10 ns
+     - ``clk`` 1.25 ns in func there
+   * - Mean insertion op, wr, rd, ring at SS
+     - 302.2, 304.9, 300.0, 83.3 ps (spread about each mean within -13.2 /
+       +16.6 ps)
+     - +51.5, +50.6, +54.7, +7.1 ps
+   * - The same at FF
+     - 158.5, 153.6, 159.4, 44.3 ps
+     - +32.7, +24.1, +33.4, +5.0 ps
+   * - Power, sustained workload at 937.5 MHz, SS
+     - 33.5 mW (33.515; cells 13.515 mW, macros 20 mW); goal 33.6 mW
+     - +2.14 mW; 0.215 mW above the 33.3 mW that the level was aimed at
+   * - Static IR drop from the block's pins, VDD / VSS
+     - 1.70% / 1.64%
+     - +0.11 / +0.10 points
+   * - Hold inside the block, both modes
+     - +10.1 ps at FF, +19.1 ps at TT, +23.8 ps at SS
+     - -0.1 / -0.6 / -0.2 ps
+
+The clock arrives about 51 to 55 ps later at the port registers at SS than in
+the compact 800 MHz level, so a chip that plans its notch for both speed
+grades takes each level's own timing views and insertion figures; the pins
+and their order are the same. The register-file macros are clocked ahead of
+the collectors that take their read data, 43 to 63 ps (AB row) and 33 to 71
+ps (CD row) in the flow's timing (run 30); in ``sangli_mma-compact`` they come
+83 to 116 ps after them.
+
+Static IR split of the compact outline. The requirements share the 2.5% limit
+between the levels of a hierarchy. Both compact levels feed from one chip
+grid in one floorplan, so they keep one split: at most 1.8% per rail in the
+block, each macro at 2.5 mW, and at most 0.7% in the chip's grid from the
+chip's supply to the block's pins. The block's share is held by a goal in
+each compact level's sign-off configuration (``ir_drop_pct`` at most 1.8);
+``sangli_mma-compact`` drops 1.59% / 1.54% and ``sangli_mma-937-compact``
+1.70% / 1.64%. With each macro at 2.93 mW (2.5 mW scaled by 937.5/800), the
+937.5 MHz level drops 1.83% on VDD and 1.77% on VSS, at 36.955 mW (run 32):
+VDD then stands 0.03 points over the block's 1.8%, so a chip whose macros
+draw that much keeps its grid's VDD drop to 0.67% for the sum to stay within
+2.5%. This is an estimate, since the macros carry no power data.
+
 Open items
 ----------
 
 Both grades are signed off: the whole sign-off run of each from a clean
 checkout gave SIGNOFF PASS (release 1.3, run 25), and so did the release runs
 (run 26). The compact-outline level is signed off too: SIGNOFF PASS from a
-clean checkout (release 1.4, run 28) and in its release run (run 29).
+clean checkout (release 1.4, run 28) and in its release run (run 29), and
+so is the fast compact level: SIGNOFF PASS from a clean checkout (release
+1.5, run 31) and in its release run (run 32).
 Hold is at least 10 ps at every corner in both modes inside the block, in
-either grade, so no input needs flat timing at the parent for hold. What
+every level, so no input needs flat timing at the parent for hold. What
 stays with the parent:
 
 * the supply joins on the notch edge (see "Supply");
