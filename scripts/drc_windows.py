@@ -1,12 +1,14 @@
 """Lists the windows that sign-off drc runs checked, from the clips in their drc folders.
 
 usage: python drc_windows.py [--notch X Y] COLUMNS ROWS DRC_FOLDER [DRC_FOLDER ...]
-Each clip is placed on the COLUMNS x ROWS grid of the die at the grid cell that the most
-of its shapes overlap (shapes of its window-sized layers: a clip keeps whole every cell and
-wire that reaches into its window, so the median of the layers' centres can fall into the
-neighbouring cell where the window holds layout only at one side, as at the notch's edge);
-a clip whose shapes overlap two cells equally often stops the script. Prints each folder's windows as column:row, how many an earlier
-folder had checked too, and the count of distinct windows.
+Each clip is placed on the COLUMNS x ROWS grid of the die by the span that all of its
+shapes reach into (shapes of its window-sized layers): a clip keeps whole every cell and
+wire that reaches into its window and a small margin, so the span runs from the leftmost
+right edge to the rightmost left edge of its shapes, and likewise in y; the cell holds the
+middle of that span. A clip whose span is wider than two windows stops the script.
+DRC_WINDOWS_JOBS (default 1) sets how many clips are read side by side. Prints each
+folder's windows as column:row, how many an earlier folder had checked too, and the count
+of distinct windows.
 
 With --notch X Y (um, the notch's inner corner of an L whose notch lies to the north-east),
 the windows that lie wholly in the notch hold no layout: they are listed as empty, a clip
@@ -15,10 +17,48 @@ folder are listed as unchecked. Exit 1 if any is left unchecked.
 """
 import glob
 import math
+import multiprocessing
 import os
 import sys
 
 import klayout.db as db
+
+
+def place(clip, columns, rows):
+    """The clip's die size and its grid cell, or an error.
+
+    Each shape in a clip reaches into the clip's window (with the small margin that the
+    clip keeps around it), so the window spans from the leftmost right edge to the
+    rightmost left edge of the shapes, and from the lowest top edge to the highest bottom
+    edge; the middle of that span gives the cell."""
+    layout = db.Layout()
+    layout.read(clip)
+    top = layout.top_cell()
+    die = top.dbbox()
+    size = (die.width(), die.height())
+    step_x, step_y = die.width() / columns, die.height() / rows
+    right = top_edge = math.inf
+    left = bottom = -math.inf
+    for index in layout.layer_indexes():
+        box = top.dbbox_per_layer(index)
+        if box.empty() or box.width() >= die.width() / 4 or box.height() >= die.height() / 4:
+            continue
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            shape = shapes.shape().dbbox().transformed(shapes.dtrans())
+            right = min(right, shape.right)
+            left = max(left, shape.left)
+            top_edge = min(top_edge, shape.top)
+            bottom = max(bottom, shape.bottom)
+            shapes.next()
+    if right == math.inf:
+        return size, None, f"drc windows: {clip} has no window-sized layer"
+    if left - right > 2 * step_x or bottom - top_edge > 2 * step_y:
+        return size, None, (f"drc windows: {clip}: its shapes span {left - right:.2f} x "
+                            f"{bottom - top_edge:.2f} um between their inner edges, more than one window")
+    x, y = (right + left) / 2, (top_edge + bottom) / 2
+    return size, (min(columns - 1, max(0, int(x / step_x))), min(rows - 1, max(0, int(y / step_y)))), None
+
 
 args = sys.argv[1:]
 notch = None
@@ -28,51 +68,31 @@ if args[:1] == ["--notch"]:
 if len(args) < 3:
     sys.exit(__doc__)
 columns, rows = int(args[0]), int(args[1])
-seen = []
-die_size = None
-for folder in args[2:]:
-    clips = glob.glob(os.path.join(folder, "window*.gds"))
+jobs = int(os.environ.get("DRC_WINDOWS_JOBS", "1"))
+folders = args[2:]
+clips_by_folder = []
+for folder in folders:
+    clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
     if not clips:
         sys.exit(f"drc windows: no window*.gds in {folder}")
+    clips_by_folder.append(clips)
+every_clip = [clip for clips in clips_by_folder for clip in clips]
+with multiprocessing.Pool(max(1, jobs)) as pool:
+    placed = dict(zip(every_clip, pool.starmap(place, [(clip, columns, rows) for clip in every_clip])))
+seen = []
+die_size = None
+for folder, clips in zip(folders, clips_by_folder):
     cells = set()
     for clip in clips:
-        layout = db.Layout()
-        layout.read(clip)
-        top = layout.top_cell()
-        die = top.dbbox()
+        size, cell, error = placed[clip]
         if die_size is None:
-            die_size = (die.width(), die.height())
-        elif abs(die.width() - die_size[0]) > 1e-3 or abs(die.height() - die_size[1]) > 1e-3:
-            sys.exit(f"drc windows: {clip} has a die of {die.width()} x {die.height()} um, "
+            die_size = size
+        elif abs(size[0] - die_size[0]) > 1e-3 or abs(size[1] - die_size[1]) > 1e-3:
+            sys.exit(f"drc windows: {clip} has a die of {size[0]} x {size[1]} um, "
                      f"not {die_size[0]} x {die_size[1]} um")
-        step_x, step_y = die.width() / columns, die.height() / rows
-        counts = {}
-        layers = 0
-        for index in layout.layer_indexes():
-            box = top.dbbox_per_layer(index)
-            if box.empty() or box.width() >= die.width() / 4 or box.height() >= die.height() / 4:
-                continue
-            layers += 1
-            shapes = top.begin_shapes_rec(index)
-            while not shapes.at_end():
-                shape = shapes.shape().dbbox().transformed(shapes.dtrans())
-                # the grid cells whose inside the shape overlaps (a shape that only touches a
-                # cell's edge does not count for it)
-                first_c = max(0, math.floor(shape.left / step_x + 1e-9))
-                last_c = min(columns - 1, math.ceil(shape.right / step_x - 1e-9) - 1)
-                first_r = max(0, math.floor(shape.bottom / step_y + 1e-9))
-                last_r = min(rows - 1, math.ceil(shape.top / step_y - 1e-9) - 1)
-                for c in range(first_c, max(first_c, last_c) + 1):
-                    for r in range(first_r, max(first_r, last_r) + 1):
-                        counts[(c, r)] = counts.get((c, r), 0) + 1
-                shapes.next()
-        if not layers or not counts:
-            sys.exit(f"drc windows: {clip} has no window-sized layer")
-        ranked = sorted(counts.items(), key=lambda item: -item[1])
-        if len(ranked) > 1 and ranked[0][1] == ranked[1][1]:
-            sys.exit(f"drc windows: {clip}: its shapes overlap {ranked[0][0][0]}:{ranked[0][0][1]} and "
-                     f"{ranked[1][0][0]}:{ranked[1][0][1]} equally often ({ranked[0][1]}), no single window")
-        cells.add(ranked[0][0])
+        if error:
+            sys.exit(error)
+        cells.add(cell)
     if len(cells) != len(clips):
         sys.exit(f"drc windows: {folder}: {len(clips)} clips fall on {len(cells)} grid cells")
     shared = sum(1 for cell in cells if any(cell in earlier for earlier in seen))

@@ -1,8 +1,9 @@
 """scripts/drc_windows.py on made-up clips of a 40 x 30 um L die with its notch from
 (20, 15) um on a 4 x 3 grid: full coverage passes, an unchecked window, a clip in the notch,
 an empty folder and a clip without a window-sized layer fail; a clip whose window holds
-layout only at its west side, with whole cells reaching into the western neighbour, is
-placed at its own window, and a clip whose shapes overlap two windows equally fails."""
+layout only at its west side, with whole cells reaching into the western neighbour, and a
+clip with a margin and wires across its east edge are placed at their own windows, and a
+clip whose shapes lie further apart than two windows fails."""
 import subprocess
 import sys
 from pathlib import Path
@@ -112,8 +113,20 @@ def test_edge_window_placed_at_its_own_cell(tmp_path):
     assert "0:1 1:1" in result.stdout
 
 
-def test_clip_on_two_windows_equally_fails(tmp_path):
-    edge_clip(tmp_path / "tie", 0, [(8, 12, 12, 18)])
-    result = run(4, 3, tmp_path / "tie")
+def test_window_with_margin_placed_at_its_own_cell(tmp_path):
+    # window 1:1 (x 10 to 20, y 10 to 20) clipped with a margin of 0.5 um: shapes reach
+    # 0.4 um into the margin on every side, and twelve wires start in the east margin and
+    # run into 2:1, so more shapes overlap 2:1 than 1:1
+    boxes = [(9.6, 10.2, 12, 12), (18, 18, 20.4, 20.4), (9.6, 9.6, 10.4, 19)]
+    boxes += [(20.1, 11 + k * 0.5, 25 + k, 11.2 + k * 0.5) for k in range(12)]
+    edge_clip(tmp_path / "margin", 0, boxes)
+    result = run(4, 3, tmp_path / "margin")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "  1:1" in result.stdout
+
+
+def test_clip_wider_than_two_windows_fails(tmp_path):
+    edge_clip(tmp_path / "wide", 0, [(1, 12, 3, 18), (35, 12, 37, 18)])
+    result = run(4, 3, tmp_path / "wide")
     assert result.returncode != 0
-    assert "equally often" in result.stderr
+    assert "more than one window" in result.stderr
