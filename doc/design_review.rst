@@ -487,3 +487,103 @@ released grades are kept. Each is answered by the runs named.
        ``power_mw`` at most 31.4 mW from that layout; run 29: the release
        run's goals item passed 4 of 4 (18,597.5 µm², 31.375 mW).
      - covered
+
+Fast compact level (release 1.5)
+--------------------------------
+
+The architecture plan's section "Fast compact level (release 1.5)" was read
+against the locked limits, the requirements' targets and the records of
+releases 1.3 and 1.4 before the work. Five findings concern the timing plan,
+the IR split, the power target, the build stamps and the drc coverage rule.
+Each is answered by the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The setup plan credits the smaller outline with a gain that came from
+       repair's SLVT choice (the compact 800 MHz level: +61.1 ps at 2.3%
+       SLVT, +124.9 ps at 3.6%; the shorter wires gave about 9 ps), and puts
+       its first lever on the macro clock tap, whose class has the most
+       slack.
+     - medium
+     - Plan at the large 937.5 MHz layout's class margins plus about 10 ps
+       (P stage +32.2, ports +35.2, loop +41.5 ps), work those classes first
+       by repair, sizing and SLVT within its share, set the macro tap by what
+       the macro paths need, keeping release 1.3's AB lead unless a read path
+       fails, and record each tap's effect on the port groups' insertion.
+     - Run 30: T1 (the large grade's settings) routed with the ports class
+       at +18.0 ps; T2 (repair keeps 40 ps) at +47.8 ps, loop and P stage
+       over +100 ps, AB row 43 to 63 ps ahead of its collectors; T3 (tap
+       two buffers up) lost the AB lead; each trial's insertion by port
+       group at SS and FF recorded. Run 31: the record layout's classes and
+       sign-off setup.
+     - covered
+   * - F2
+     - The block's IR drop at 937.5 MHz takes part of the chip grid's share
+       that the compact level's notes left (about 0.9%): with about 1.75%
+       in this block, a chip grid built to 0.9% totals about 2.65%.
+     - high
+     - One split for the compact outline, kept by both compact levels: at
+       most 1.8% per rail in the block, each macro at 2.5 mW, and 0.7% in
+       the chip's grid; held in each compact level's sign-off configuration
+       and stated in the integration notes; the 2.93 mW study stated
+       against it.
+     - Run 30: sign-off refuses a tighter ``ir_drop_pct`` limit where the
+       locked file sets it, so a goal on ``ir_drop_pct`` at most 1.8 holds
+       the split in both compact levels' configurations; the released
+       compact level's build passed the ir check and that goal (1.59%).
+       Run 31: the level drops 1.70% / 1.64%, and its goal item
+       ``ir_drop_pct: 1.6963 (at most 1.8)`` passed. Run 32: the 2.93 mW
+       study on the level's layout, 1.83% / 1.77%, VDD 0.03 points over the
+       block's share; the integration notes state both.
+     - covered
+   * - F3
+     - A 33.3 mW power goal that no layout of the level had shown, with
+       about 0.06 mW of room, can fail sign-off on a layout that meets every
+       mission target.
+     - medium
+     - 33.3 mW is an aim, tracked in runs/; the level's ``power_mw`` goal is
+       written from its routed layout, rounded up to 0.1 mW, and a figure
+       above 33.3 mW goes to the chip as a stated difference.
+     - Run 30: T1 33.295, T2 33.515, T3 33.464 mW; the goal written at
+       33.6 mW from T2, which run 31 rebuilt byte for byte. Run 31 and
+       run 32: the goals item passed with ``power_mw: 33.515 (at most 33.6)``; the 0.2 mW above the aim is
+       stated in the integration notes.
+     - covered
+   * - F4
+     - A file of the compact outline's settings shared by two levels is an
+       input of no build stamp, so a change there redoes neither level's
+       placement.
+     - medium
+     - The shared file (``flow/compact_outline.mk``) holds only the outline
+       width, CD row, placement density, floorplan window and LEF reference
+       and adds itself to the list of stamped settings files that the
+       placement stamp hashes; each level keeps its own insertion reference.
+     - Run 30: after the move the compact level rebuilt equal to 846f553's
+       final DEF and netlist; the placement stamp of both compact levels
+       changed with the CD channel in the shared file and came back with it.
+       Run 31: clean clones of b7b7f81 rebuilt the three released levels
+       equal to the builds of 5c8ebd8 and 846f553 (``make build-compare``).
+     - covered
+   * - F5
+     - Drc coverage counted over every window of the die can never be met:
+       30 of the 204 windows lie wholly in the notch, and the check draws
+       only windows that hold layout.
+     - medium
+     - Count coverage over the windows that hold layout (174), list the
+       notch windows as empty, and run drc with seeds until each of those
+       windows is checked, at most 40 draws, listing any window left.
+     - Run 32: the default draw and seeds 1 to 39 on the level's build, 40
+       draws, each passed; 160 of the 174 windows checked, the 30 notch
+       windows listed as empty, and 14 windows left unchecked listed with
+       what they hold (12 over the macros and their halos, 2 on the strip
+       of the L west of the notch).
+     - open: 14 windows listed

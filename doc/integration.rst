@@ -516,4 +516,8 @@ stays with the parent:
 
 * the supply joins on the notch edge (see "Supply");
 * the register-file macros, whose timing and power in these views are
-  estimates from a typical view and 2.5 mW a macro.
+  estimates from a typical view and 2.5 mW a macro;
+* for the fast compact level, the 14 windows of about 10 µm that hold layout
+  and were in none of sign-off's 40 drc draws (12 over the macros and their
+  halos, 2 on the strip of the L west of the notch; run 32), left to the
+  chip's drc of the whole die.

@@ -1,6 +1,118 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of Sangli-MMA adds the 937.5 MHz grade on the compact outline,
+the level ``sangli_mma-937-compact`` (``make GRADE=937-compact``): release
+1.3's RTL and the 937.5 MHz grade's netlist byte for byte, its clock
+(``clk`` 1.0666 ns in func), constraints, uncertainties and port budgets, on
+release 1.4's compact outline, notch, macro rows, pins, grid and supply pins,
+so that both speed grades drop into one chip floorplan with one LEF abstract.
+It is commit 4c38703. The level's build is that of commit b7b7f81, made by
+``make GRADE=937-compact signoff`` from a clean checkout with
+``SIGNOFF_FLAGS=--record`` (run 31): SIGNOFF PASS with 28 checks passed, and
+every own check passed on it, the LEF comparison with the compact level's
+abstract (2,722 entries equal), the port skew against the level's own
+insertion reference, the timing model and the equivalence proof of the final
+netlist among them. Commit 4c38703 adds the recorded figures; the release run
+of the level on its build at that commit gave SIGNOFF PASS with 29 checks passed (run 32). The three
+released levels, rebuilt from b7b7f81 (whose shared scripts and settings are
+those of 1c58e0d), have the final DEF and netlist of their release builds
+(5c8ebd8 and 846f553) byte for byte and their GDS but for header dates
+(run 31), so releases 1.3 and 1.4 stand for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - 1.3, 937.5 MHz
+     - 1.4, compact level
+     - 1.5, fast compact level
+   * - Outline (box)
+     - 28,494.0 µm²
+     - 18,597.5 µm²
+     - 18,597.5 µm², the compact level's LEF abstract
+   * - Placed utilization of the L
+     - 46.2%
+     - 70.3%
+     - 70.5%
+   * - Setup, SS, func
+     - +42.3 ps at 1.0666 ns
+     - +124.9 ps at 1.25 ns
+     - +56.1 ps at 1.0666 ns
+   * - Hold, both modes, FF / TT / SS
+     - +10.1 / +13.7 / +16.4 ps
+     - +10.2 / +19.7 / +24.0 ps
+     - +10.1 / +19.1 / +23.8 ps
+   * - Mean insertion of op, wr, rd, SS
+     - 270.1, 274.6, 280.5 ps
+     - 250.7, 254.3, 245.3 ps
+     - 302.2, 304.9, 300.0 ps
+   * - The same at FF
+     - 140.7, 143.3, 144.1 ps
+     - 125.8, 129.5, 126.0 ps
+     - 158.5, 153.6, 159.4 ps
+   * - Power, sustained workload, SS
+     - 33.275 mW (cells 13.275)
+     - 31.375 mW (cells 11.375)
+     - 33.515 mW (cells 13.515); goal 33.6 mW
+   * - Static IR drop, VDD / VSS
+     - 1.50% / 1.52%
+     - 1.59% / 1.54%
+     - 1.70% / 1.64%
+   * - SLVT share
+     - 3.8%
+     - 3.6%
+     - 6.1%
+   * - Wire length
+     - 330,683 µm
+     - 335,209 µm
+     - 324,463 µm
+   * - Cells placed; hold buffers of the ECO
+     - 50,236; 260
+     - 50,593; 347
+     - 51,027; 309
+
+What changed for the builds:
+
+* ``flow/compact_outline.mk`` holds the compact outline's layout settings
+  (outline width, CD row, placement density, floorplan window, LEF
+  reference), which ``flow/grade_compact.mk`` and
+  ``flow/grade_937-compact.mk`` include; its content is hashed into both
+  levels' placement stamps. The compact level rebuilt from it has release
+  1.4's final DEF and netlist byte for byte.
+* ``flow/grade_937-compact.mk`` and ``signoff/sangli_mma-937-compact.grade.toml``
+  hold the level's settings and goals: repair keeps 40 ps of setup in the
+  flow's estimate, the macros take the large grade's clock tap, no clock
+  trim; goals on the period, outline (18,597.6 µm²), power (33.6 mW) and
+  static IR (1.8%).
+* Both compact levels keep one split of the 2.5% static IR limit: at most
+  1.8% per rail in the block, held by a goal on ``ir_drop_pct`` in each
+  one's configuration (sign-off takes no tighter limit where the locked file
+  sets it), and 0.7% in the chip's grid.
+* ``scripts/drc_draws.sh`` runs sign-off's drc with a range of seeds, each
+  into its own folder, and ``scripts/drc_windows.py`` lists the windows of
+  each draw, the notch windows as empty, and fails on a window that holds
+  layout and was left unchecked. CI places the level and runs its floorplan
+  check and early sign-off.
+
+Open, for the level: its power at the workload, 33.515 mW, is 0.215 mW above
+the 33.3 mW that it was aimed at (the margin that repair keeps for setup
+costs it, run 30), stated to the chip in the integration notes; the study
+with each macro at 2.93 mW is an estimate, since the macros carry no power
+data; its port groups' clock comes 51 to 55 ps later at SS than the compact
+800 MHz level's, so the chip takes each level's own timing views. The items
+that release 1.4 left open for the compact outline (two free tracks between
+the write pins, one ``VDD`` strap at the inner corner fed from the south
+only) hold for this level too. Sign-off's drc passed in 40 draws on the
+level's build (the default draw and seeds 1 to 39), which checked 160 of the
+174 windows that hold layout; 14 windows, 12 over the register-file macros
+and their halos and 2 on the 1.9 µm strip of the L west of the notch, had no
+draw and are listed in run 32.
+
 Release 1.4
 -----------
 

@@ -1059,6 +1059,10 @@ hierarchy, and both compact levels drop into one chip floorplan on one chip
 grid, so they keep one split: at most 1.8% per rail in the block, each macro at
 2.5 mW, and 0.7% in the chip's grid. A goal on ``ir_drop_pct`` (the worse
 rail) holds the block's share in each compact level's sign-off configuration.
+The level's routed layout drops 1.70% on VDD and 1.64% on VSS (run 31), the
+compact 800 MHz level's 1.59% and 1.54% (run 28). With each macro at 2.93 mW,
+an estimate of the macros at 937.5 MHz, the level drops 1.83% on VDD, 0.03
+points over the block's share (run 32).
 
 Timing budgets
 --------------
