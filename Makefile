@@ -71,7 +71,7 @@ $(BUILD)/stamps/$(1).sha: FORCE $(3)
 	@cat $(2) | sha256sum > $$@.$$$$$$$$; if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
-.PHONY: power-report timing-classes signoff grt route build-compare handoff sim-bench all platform synth place floorplan-check check-tests equivalence equivalence-final bench function early \
+.PHONY: power-report timing-classes signoff grt route build-compare build-recorded drc-draws drc-coverage handoff sim-bench all platform synth place floorplan-check check-tests equivalence equivalence-final bench function early \
 	test unit unit-lane model-test ci picture clean FORCE
 FORCE:
 
@@ -197,6 +197,23 @@ power-report:
 BUILD_REFERENCE ?=
 build-compare: $(ORFS_RESULTS)/6_final.gds
 	python3 scripts/build_compare.py $(if $(BUILD_REFERENCE),$(BUILD_REFERENCE),$(error BUILD_REFERENCE names no folder)) $(ORFS_RESULTS)
+
+# the build's final DEF, netlist and GDS (header dates blanked) against the hashes that
+# run 31 recorded for the level's release build
+build-recorded: $(ORFS_RESULTS)/6_final.gds
+	python3 scripts/build_compare.py --recorded runs/release-builds.csv $(TOP)$(VARIANT) $(ORFS_RESULTS)
+
+# sign-off's drc in draws of their own, one a seed in DRC_SEEDS ('default' for the draw
+# without a seed), each with a committed record in runs/drc/LEVEL/, and the coverage that the
+# records give (scripts/drc_draws.sh; DRC_DRAWS and DRC_JOBS set draws side by side and jobs)
+DRC_SEEDS ?= default
+DRC_RECORDS := runs/drc/$(TOP)$(VARIANT)
+drc-draws: build-recorded
+	scripts/drc_draws.sh $(TOP)$(VARIANT) $(BUILD) $(DRC_RECORDS) $(DRC_SEEDS)
+drc-coverage:
+	python3 scripts/drc_windows.py coverage $(if $(filter -compact -937-compact,$(VARIANT)),--count 41 \
+		--notch 100.224 61.020 17 12,--count 59 --notch 123.984 75.600 21 14) \
+		$(if $(filter -937-compact,$(VARIANT)),,--recorded runs/release-builds.csv) $(wildcard $(DRC_RECORDS)/*.txt)
 
 # the same check is seen to fail on spoiled copies of the placed design
 check-tests: $(ORFS_RESULTS)/3_place.def

@@ -1,14 +1,22 @@
 #!/usr/bin/env python3
-"""Compare a rebuilt layout with a reference build of the same level.
+"""Compare a rebuilt layout with a reference build of the same level, or with the hashes
+that a run recorded for a release build.
 
     python3 scripts/build_compare.py REFERENCE_RESULTS BUILD_RESULTS
+    python3 scripts/build_compare.py --recorded TABLE LEVEL BUILD_RESULTS
 
 Each folder is a flow results folder (.../results/asap7/sangli_mma/base). The final
 DEF and netlist must be equal byte for byte. The GDS is compared with the dates of its
 library and structure headers (BGNLIB, BGNSTR) blanked, since the writer stamps the time
 of the run there; every other record must be equal. Prints one line a file and exits 1
 if any file differs or is missing, 2 on a GDS that cannot be read.
+
+With --recorded, TABLE is a CSV file with the columns level, file, sha256 and run: the
+leading hex digits of each file's hash as a run recorded them for LEVEL's release build
+(the GDS's with the header dates blanked). Each of the three files must have one row, and
+its hash must start with the recorded digits (at least 16).
 """
+import csv
 import hashlib
 import struct
 import sys
@@ -53,9 +61,63 @@ def gds_hash(path):
     return digest.hexdigest(), dated
 
 
+def hashes(folder):
+    """each file's sha256 (the GDS's with its header dates blanked) and how it was taken"""
+    found = {}
+    for name in BYTE_FOR_BYTE + (GDS,):
+        path = folder / name
+        if not path.is_file():
+            found[name] = (None, f"missing: {path}")
+        elif name == GDS:
+            digest, dated = gds_hash(path)
+            found[name] = (digest, f"with the dates of {dated} header records blanked")
+        else:
+            found[name] = (file_hash(path), "byte for byte")
+    return found
+
+
+def recorded(table, level, build):
+    rows = {}
+    with open(table, newline="") as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            if row.get("level") != level:
+                continue
+            name, digits = row.get("file", ""), (row.get("sha256") or "").lower()
+            if name not in BYTE_FOR_BYTE + (GDS,) or len(digits) < 16 \
+                    or any(c not in "0123456789abcdef" for c in digits) or name in rows:
+                print(f"FAIL {table}: bad or repeated row for {level}: {row}")
+                return 2
+            rows[name] = (digits, row.get("run", ""))
+    if len(rows) != 3:
+        print(f"FAIL {table}: {len(rows)} of 3 files recorded for level '{level}'")
+        return 2
+    try:
+        found = hashes(build)
+    except ValueError as error:
+        print(f"FAIL {error}")
+        return 2
+    differ = 0
+    for name in BYTE_FOR_BYTE + (GDS,):
+        digits, run = rows[name]
+        digest, how = found[name]
+        if digest is None:
+            print(f"MISSING {name}: {how}")
+            differ += 1
+            continue
+        same = digest.startswith(digits)
+        print(f"{'same' if same else 'DIFFERS'} {name} {how}: sha256 {digest[:16]}, "
+              f"recorded {digits[:16]} ({run})")
+        differ += not same
+    print(f"build compare: {'PASS' if not differ else 'FAIL'}, {differ} of 3 files differ from "
+          f"the hashes recorded for {level} or are missing")
+    return 1 if differ else 0
+
+
 def main(argv):
+    if len(argv) == 5 and argv[1] == "--recorded":
+        return recorded(argv[2], argv[3], Path(argv[4]))
     if len(argv) != 3:
-        print(__doc__.strip().splitlines()[2].strip())
+        print("\n".join(__doc__.strip().splitlines()[3:5]))
         return 2
     reference, build = Path(argv[1]), Path(argv[2])
     differ = 0

@@ -77,3 +77,44 @@ def test_missing_file_fails(tmp_path):
 def test_broken_gds_cannot_pass(tmp_path):
     code, out = compare(results(tmp_path / "a"), results(tmp_path / "b", gds_bytes=gds(2025)[:-7]))
     assert code == 2 and "FAIL" in out
+
+
+def recorded(table, level, build):
+    run = subprocess.run([sys.executable, str(SCRIPT), "--recorded", str(table), level, str(build)],
+                         capture_output=True, text=True)
+    return run.returncode, run.stdout
+
+
+def table(path, level, folder, change=None):
+    """a hash table for LEVEL from FOLDER's files, with one recorded hash changed"""
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import build_compare
+    rows = ["# made by the test", "level,file,sha256,run"]
+    for name, (digest, _) in build_compare.hashes(folder).items():
+        if name == change:
+            digest = ("0" if digest[0] != "0" else "1") + digest[1:]
+        rows.append(f"{level},{name},{digest[:16]},run 0")
+    path.write_text("\n".join(rows) + "\n")
+    return path
+
+
+def test_recorded_hashes_pass_with_other_dates(tmp_path):
+    hashes = table(tmp_path / "t.csv", "lvl", results(tmp_path / "a", year=2025))
+    code, out = recorded(hashes, "lvl", results(tmp_path / "b", year=2026))
+    assert code == 0, out
+    assert "build compare: PASS" in out and "recorded" in out
+
+
+def test_recorded_hash_differs_fails(tmp_path):
+    for name in ("6_final.def", "6_final.v", "6_final.gds"):
+        hashes = table(tmp_path / f"{name}.csv", "lvl", results(tmp_path / f"a{name}"), change=name)
+        code, out = recorded(hashes, "lvl", results(tmp_path / f"b{name}"))
+        assert code == 1, out
+        assert f"DIFFERS {name}" in out
+
+
+def test_recorded_level_missing_fails(tmp_path):
+    hashes = table(tmp_path / "t.csv", "lvl", results(tmp_path / "a"))
+    code, out = recorded(hashes, "other", results(tmp_path / "b"))
+    assert code == 2
+    assert "0 of 3 files recorded for level 'other'" in out
