@@ -14,3 +14,12 @@ sdc = ["constraints/sangli_mma.shift.sdc"]
 [[goal]]
 figure = "power_mw"
 max = 31.5
+
+# The requirements share the static IR-drop limit between the levels of a hierarchy, and
+# both large-outline levels drop into one chip floorplan on one chip grid, so they keep one
+# split of the 2.5%: 1.6% per rail in the block (each macro at 2.5 mW) and 0.9% in the
+# chip's grid. Sign-off takes no tighter ir_drop_pct here (an included file has set it),
+# so this goal holds the block's share on the worst rail.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.6
