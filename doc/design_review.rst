@@ -587,3 +587,103 @@ Each is answered by the runs named.
        what they hold (12 over the macros and their halos, 2 on the strip
        of the L west of the notch).
      - open: 14 windows listed
+
+
+DRC coverage of the released levels (release 1.6)
+-------------------------------------------------
+
+The architecture plan's section "DRC coverage of the released levels (release
+1.6)" was read against the records of releases 1.1 to 1.5, the window scripts
+and sign-off's description of its drc draws before the work. Five findings
+concern the draws' records across sessions and machines, how a draw is
+counted, how a marker is handled, the proof of the builds drawn and the IR
+study. Each is answered by the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The draws of a large level run over several sessions and can outlive
+       a machine (a large draw took 51 to 54 min at one job beside a release
+       run in release 1.1), while the window script read only the draw
+       folders on one machine's disk: after a replacement the earlier
+       draws' windows show as unchecked, and a count merged by hand comes
+       from memory.
+     - high
+     - Each finished draw gets a committed record, written by
+       ``scripts/drc_windows.py record`` (level, seed, GDS hash, die,
+       verdict, clip count, time, jobs, windows); coverage is counted by
+       ``scripts/drc_windows.py coverage`` from committed records alone;
+       the first batch's times plan the sessions.
+     - Run 33: records in ``runs/drc/LEVEL/`` committed as batches
+       finished; the first batch took 1,087 to 1,104 s a large draw and
+       711 s a compact draw at 4 jobs, three draws side by side.
+     - covered
+   * - D2
+     - The draw script passed every draw folder to the window script, which
+       counted every clip without reading the verdict or the clip count, so
+       a failed or cut-off draw added windows; and a check that times out or
+       crashes fails with no rule item, which the plan took for a layout
+       finding.
+     - high
+     - A draw gets a record only if its drc check passed with every item
+       and its report says the deck ran on the die's full count of windows
+       (59 or 41) with that many clips in its folder; a draw that ends
+       without a rule item is run again on the same seed and its record
+       says so.
+     - The window script's tests: a failed draw, a short draw (four clips
+       of five), a draw without a report and one whose report gives another
+       count get no record; coverage refuses a record edited to a failed or
+       short draw. Run 33: 67 draws passed with their full count and got records; none ended without a rule item, so no seed was drawn again.
+     - covered
+   * - D3
+     - A marker traced to a script that every level reads changes all four
+       layouts and voids release 1.5's draws; a fixed level held to goals
+       with 0.025 mW of room can be blocked while a known violation stays.
+     - medium
+     - On a marker every level that reads the script at its cause stops
+       drawing; one fix lands; the changed levels are built again, signed
+       off with ``--record``, released with every locked limit held and
+       their own goals written again from the fixed layout, and drawn
+       again; unchanged levels are shown byte for byte.
+     - Run 33: no draw failed with a rule item (67 draws, each with drc_violations 0), so no marker was read and no layout changed; the large levels' draws go on.
+     - open: large levels' draws go on
+   * - D4
+     - After a machine replacement no release build folder exists, and
+       ``make build-compare`` between two fresh rebuilds on one machine
+       passes even if the tools changed and both differ from the signed-off
+       layout.
+     - medium
+     - Each rebuild is held to the hashes that run 31 recorded for the
+       release builds (``runs/release-builds.csv``, read by
+       ``scripts/build_compare.py --recorded``, ``make build-recorded``);
+       each draw record carries the GDS hash it read, and coverage holds it
+       to the recorded one.
+     - Run 33: the three builds made again from a clean clone of 8832da5
+       equal the recorded final DEF, netlist and GDS hashes; every record
+       names that GDS hash.
+     - covered
+   * - D5
+     - The study configuration sets the 937.5 MHz clock, so on the 800 MHz
+       levels it measures a clock they never run at; and the large outline
+       has no split, so its two levels would state two remainders for one
+       chip grid.
+     - medium
+     - The study runs on ``sangli_mma-937`` alone; the large outline gets
+       one split, 1.6% per rail in the block (each macro at 2.5 mW) and
+       0.9% in the chip's grid, held by a goal on ``ir_drop_pct`` in both
+       large levels' configurations and shown with ``--only ir,goals`` on
+       each release build.
+     - Run 33: the goal on ``ir_drop_pct`` at most 1.6 in both large levels' configurations passed with ``--only ir,goals`` on both release builds (1.3983 and 1.5168); the study on ``sangli_mma-937``'s release build gave 1.58% / 1.59% at 36.715 mW, within the 1.6% share; not run on the 800 MHz levels.
+     - covered
+
+The plan gave the large notch corner unsnapped; the layout's corner is
+(123.984, 75.600) um, with the same window counts, and the scripts use it.
+

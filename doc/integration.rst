@@ -334,9 +334,10 @@ summary of the 800 MHz grade's outline, pins and layers
      - 31.4 mW
      - 33.3 mW
    * - Static IR drop from the block's pins, VDD / VSS
-     - 1.36% / 1.40%
-     - 1.50% / 1.52%; release 1.2's layout gave 1.66% / 1.65% with the macros
-       at 2.93 mW (an estimate, not rerun for release 1.3)
+     - 1.36% / 1.40%, within the block's share of 1.6% of the large
+       outline's split
+     - 1.50% / 1.52%, within the same share; 1.58% / 1.59% with the macros
+       at 2.93 mW (an estimate, release 1.3's layout, run 33)
 
 The 937.5 MHz grade's port registers, measured as in "Clocks and resets"
 (release 1.3, run 25; release 1.2's means in brackets):
@@ -380,6 +381,20 @@ of the collectors that take their read data (the AB row 9 to 17 ps, the CD row
 26 to 34 ps, run 25), which the timing views already hold. In the 800 MHz grade
 they are clocked 78 to 125 ps after them. The chip's grid must serve the grade's higher current with the same
 joins as in "Supply".
+
+Static IR split of the large outline. The requirements share the 2.5% limit
+between the levels of a hierarchy. Both large levels feed from one chip grid
+in one floorplan, so they keep one split: at most 1.6% per rail in the block,
+each macro at 2.5 mW, and at most 0.9% in the chip's grid from the chip's
+supply to the block's pins. The block's share is held by a goal in each large
+level's sign-off configuration (``ir_drop_pct`` at most 1.6), which passed on
+both release builds (run 33): the 800 MHz grade drops 1.36% / 1.40% and the
+937.5 MHz grade 1.50% / 1.52%. With each macro at 2.93 mW (2.5 mW scaled by
+937.5/800, at the 937.5 MHz clock), release 1.3's layout of the 937.5 MHz
+grade drops 1.58% on VDD and 1.59% on VSS, at 36.715 mW (run 33), within the
+block's 1.6%, so the chip grid's 0.9% stands at that figure too. This is an
+estimate, since the macros carry no power data; the 800 MHz grade has no
+such study, since 2.93 mW belongs to the 937.5 MHz clock.
 
 Compact outline level
 ---------------------
@@ -520,4 +535,12 @@ stays with the parent:
 * for the fast compact level, the 14 windows of about 10 µm that hold layout
   and were in none of sign-off's 40 drc draws (12 over the macros and their
   halos, 2 on the strip of the L west of the notch; run 32), left to the
-  chip's drc of the whole die.
+  chip's drc of the whole die;
+* for the compact level, the 13 windows that hold layout and were in
+  none of sign-off's 40 drc draws (14:2, 15:2, 11:3, 14:3, 15:3, 15:4, 8:8, 10:8, 3:9, 7:9, 10:9, 7:10, 8:10: 11 over the
+  macros and their halos, 2 on the strip of the L west of the notch; run 33),
+  left to the chip's drc of the whole die;
+* for the two large levels, the drc draws go on: after 14 and 13
+  draws, 47 and 52 of their 246 windows that hold layout are
+  still unchecked (run 33); the windows left after their draws end will be
+  listed here.

@@ -37,3 +37,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 30-fast-compact-trials,fe7903c,937-compact trials T1 to T3 route,+56.1,0,+10.1,0,0,,,"937.5 MHz grade on the compact outline, 8 threads each: T1 (the large grade's settings) routed ports class +18.0 ps, sign-off setup +35.0 ps, 33.295 mW; T2 (repair keeps 40 ps) ports +47.8 ps, setup +56.1 ps, hold +10.1 ps, 33.515 mW, AB macros 43 to 63 ps ahead of their collectors; T3 (macro tap two buffers up) AB row after its collectors; T2 chosen; compact level rebuilt after the settings move equal to 846f553's; sign-off refuses a tighter ir_drop_pct limit, held by a goal"
 31-signoff-fast-compact,b7b7f81,signoff GRADE=937-compact,+56.1,0,+10.1,0,0,9002.4,51027,"make GRADE=937-compact signoff from a clean clone with --record: SIGNOFF PASS as sangli_mma-937-compact, 28 passed, goals 6 of 6 (power 33.515 of 33.6 mW, IR 1.70 of 1.8%); own checks all pass (LEF abstract equal to the compact level's, 2,722 entries; port skew 0.0 ps from its reference; timing model; final netlist proved equal); 70.5% of the L, SLVT 6.1%, hold buffers 298 + 11; the three released levels rebuilt at b7b7f81 equal to 5c8ebd8's and 846f553's"
 32-release15,4c38703,signoff --release GRADE=937-compact; drc draws,+56.1,0,+10.1,0,0,9002.4,51027,"release run of sangli_mma-937-compact on the build of run 31: SIGNOFF PASS, 29 passed, goals 6 of 6, record 17 of 17, mutant survivor 105; 2.93 mW study 1.83/1.77% at 36.955 mW; own-check tests 50 of 50; the build made again from a clean clone of c55efb4 (same final DEF and netlist) for drc: default draw and seeds 1 to 39 pass, 160 of the 174 windows that hold layout, 30 notch windows empty, 14 left unchecked over the macros and halos and at the notch west edge; CI 15 of 15 on clean clones of 102560b and c55efb4"
+33-drc-coverage,677cd41,drc draws; ir goals; study,,,,,0,,,"three released levels rebuilt from a clean clone of 8832da5 equal to the hashes run 31 recorded (DEF, netlist, GDS with dates blanked); drc draws with committed records: compact level 40 draws, 161 of 174 windows, 13 left over macros, halos and the notch west strip; 800 MHz grade 14 draws, 199 of 246; 937.5 MHz grade 13 draws, 194 of 246, going on; all 67 draws passed with drc_violations 0; large outline IR goal 1.6%: 1.40% and 1.52% worst rail; 2.93 mW study on release 1.3 937.5 MHz layout 1.58/1.59% at 36.715 mW"
