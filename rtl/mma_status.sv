@@ -79,12 +79,28 @@ module mma_status #(
     end
   end
 
+  // The update handshake goes on while the core is in reset, so an update is
+  // never left waiting for the core. It answers with the cleared status then.
+  always_ff @(posedge clk) begin
+    if (ring_reset_seen) begin
+      upd_ack <= 1'b0;
+    end else if (capture_update) begin
+      upd_ack <= 1'b1;
+    end else if (!update_seen) begin
+      upd_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_update) begin
+      held_status <= core_rst ? 5'd0 : sticky;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       mask_valid <= 1'b0;
       mask_req <= 1'b1;
-      upd_ack <= 1'b0;
-      held_status <= 5'd0;
       sticky <= 5'd0;
     end else begin
       if (capture_enables) begin
@@ -92,17 +108,7 @@ module mma_status #(
         mask_req <= 1'b0;
       end
 
-      if (capture_update) begin
-        upd_ack <= 1'b1;
-      end else if (!update_seen) begin
-        upd_ack <= 1'b0;
-      end
-
       // an event in the capture cycle stays in the sticky bits
-      if (capture_update) begin
-        held_status <= sticky;
-      end
-
       if (capture_update && clear_hold) begin
         sticky <= events;
       end else begin

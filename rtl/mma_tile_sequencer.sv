@@ -73,6 +73,10 @@ module mma_tile_sequencer #(
   logic [1:0]      job_c_done;
   logic [1:0][1:0] job_ctx;
   logic [1:0][4:0] job_columns;
+  logic [1:0]      job_zero;
+  logic [1:0]      job_started;
+  logic [1:0]      job_starting;
+  logic [1:0]      job_follow;
   logic            new_job;
   logic            accept;
 
@@ -360,14 +364,44 @@ module mma_tile_sequencer #(
     end
   end
 
+  // A job's prefetch begins with the first read of its a rows, b columns or c
+  // values. Until then a waiting job follows the enables, so an update that the
+  // core captures while the job waits still reaches it.
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      job_starting[d] = (a_fetch & (a_fetch_job == 1'(d))) | (b_fetch_start & (b_fetch_job == 1'(d))) |
+        (c_fetch_start & (c_fetch_job == 1'(d)));
+      job_follow[d] = job_valid[d] & ~job_started[d] & ~job_starting[d];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      job_started <= '0;
+    end else begin
+      for (int d = 0; d < 2; d++) begin
+        if (accept & (new_job == 1'(d))) begin
+          job_started[d] <= 1'b0;
+        end else if (job_starting[d]) begin
+          job_started[d] <= 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
       job_zc[new_job] <= mma_issue_zc;
       job_ctx[new_job] <= mma_issue_ctx;
-      job_mask[new_job] <= taken_mask;
-      job_rank[new_job] <= taken_rank;
-      job_lanes[new_job] <= taken_lanes;
-      job_columns[new_job] <= COLUMNS[taken_lanes];
+    end
+    for (int d = 0; d < 2; d++) begin
+      if ((accept & (new_job == 1'(d))) | job_follow[d]) begin
+        job_mask[d] <= taken_mask;
+        job_rank[d] <= taken_rank;
+        job_lanes[d] <= taken_lanes;
+        job_columns[d] <= COLUMNS[taken_lanes];
+        job_zero[d] <= taken_zero;
+      end
     end
   end
 
@@ -375,14 +409,14 @@ module mma_tile_sequencer #(
     if (core_rst) begin
       ev_illegal_mask <= 1'b0;
     end else begin
-      ev_illegal_mask <= accept & taken_zero;
+      ev_illegal_mask <= |(job_starting & ~job_started & job_zero);
     end
   end
 
   always_comb begin
     lane_active = '0;
     for (int d = 0; d < 2; d++) begin
-      lane_active = lane_active | (job_mask[d] & {LANES{job_valid[d]}});
+      lane_active = lane_active | (job_mask[d] & {LANES{job_valid[d] & job_started[d]}});
     end
   end
 

@@ -126,23 +126,24 @@ module ctrl_ring_tb;
   bit update_clear [$];
   int captures = 0;
 
+  // a capture in a core reset reports the cleared status
   always @(posedge clk) begin
-    if (core_rst) begin
-      reference_sticky <= 5'd0;
-    end else if (u_status.capture_update) begin
+    bit clear;
+    clear = 1'b0;
+    if (u_status.capture_update) begin
       captures <= captures + 1;
       if (update_clear.size() == 0) begin
         failed++;
         $display("FAIL %0t ps: capture without an update", $time);
-        reference_sticky <= reference_sticky | events;
       end else begin
-        expected_report.push_back(reference_sticky);
-        if (update_clear.pop_front()) begin
-          reference_sticky <= events;
-        end else begin
-          reference_sticky <= reference_sticky | events;
-        end
+        expected_report.push_back(core_rst ? 5'd0 : reference_sticky);
+        clear = update_clear.pop_front();
       end
+    end
+    if (core_rst) begin
+      reference_sticky <= 5'd0;
+    end else if (clear) begin
+      reference_sticky <= events;
     end else begin
       reference_sticky <= reference_sticky | events;
     end
@@ -353,7 +354,7 @@ module ctrl_ring_tb;
     expect_mask(8'h3C, "long core reset");
     apply_and_check(1'b1, 8'h3C, "status after long reset");
 
-    // core reset over an update, answered while the master shifts
+    // core reset over an update, answered in the reset with the cleared status
     pulse_event(5'b00110);
     @(negedge clk);
     rst_n = 1'b0;
@@ -376,8 +377,9 @@ module ctrl_ring_tb;
       end
       @(negedge ring_clk);
       ring_shift = 1'b0;
-      check(stream_out[3*SEGMENT-1 -: SEGMENT] == sent,
-            $sformatf("reset during shift: segment %h, expected %h", stream_out[3*SEGMENT-1 -: SEGMENT], sent));
+      check(stream_out[3*SEGMENT-1 -: SEGMENT] == frame(1'b0, 5'd0, 8'h66),
+            $sformatf("reset during shift: segment %h, expected %h", stream_out[3*SEGMENT-1 -: SEGMENT],
+                      frame(1'b0, 5'd0, 8'h66)));
       check(stream_out[2*SEGMENT-1:0] == stream_in[3*SEGMENT-1 -: 2*SEGMENT],
             "reset during shift: stream broken");
     end
@@ -411,8 +413,9 @@ module ctrl_ring_tb;
       end
       @(negedge ring_clk);
       ring_shift = 1'b0;
-      check(stream_out[2*SEGMENT-1 -: SEGMENT] == sent,
-            $sformatf("reset during paused shift: segment %h, expected %h", stream_out[2*SEGMENT-1 -: SEGMENT], sent));
+      check(stream_out[2*SEGMENT-1 -: SEGMENT] == frame(1'b0, 5'd0, 8'h99),
+            $sformatf("reset during paused shift: segment %h, expected %h", stream_out[2*SEGMENT-1 -: SEGMENT],
+                      frame(1'b0, 5'd0, 8'h99)));
       check(stream_out[SEGMENT-1:0] == stream_in[2*SEGMENT-1 -: SEGMENT], "reset during paused shift: stream broken");
     end
     check(lane_enable == 8'h99 && mask_valid, $sformatf("reset during paused shift: enables %h", lane_enable));

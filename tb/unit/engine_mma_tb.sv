@@ -279,15 +279,16 @@ module engine_mma_tb;
     repeat (50) @(negedge clk);
     ring_frame(8'b0010_0101);
     send_op(4'h2, 2'd3, 8'h00);
-    // The last groups of these tiles drain 1, 8 and 3 words, so back to back
-    // the completions come 7 cycles after and 5 cycles before the tile time.
+    // Both waiting mmas prefetch after the second capture, so both run on three
+    // lanes. The last groups drain 1, 3 and 3 words, so back to back the second
+    // completion comes 2 cycles after the tile time.
     wait_done(17);
-    $display("one lane then eight: %0d cycles between completions, expected 271", done_cycle[15] - done_cycle[14]);
-    failures += (done_cycle[15] - done_cycle[14] != 271) ? 1 : 0;
-    check_interval(763, "eight lanes then three");
+    $display("one lane then three: %0d cycles between completions, expected 770", done_cycle[15] - done_cycle[14]);
+    failures += (done_cycle[15] - done_cycle[14] != 770) ? 1 : 0;
+    check_interval(768, "three lanes then three");
     read_and_check(2'd1, 8'h09, 2, 2, "one lane, with c");
-    read_and_check(2'd2, 8'h0a, 1, 0, "eight lanes, zero c");
-    read_and_check(2'd3, 8'h0b, 1, 0, "three lanes, zero c");
+    read_and_check(2'd2, 8'h0a, 1, 0, "three lanes, zero c, context 2");
+    read_and_check(2'd3, 8'h0b, 1, 0, "three lanes, zero c, context 3");
 
     // new enables reach the ring during a core reset, and mmas queued right after it wait for the capture
     load_tile(2'd1, 2, 1'b0, 1'b1);
