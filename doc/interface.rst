@@ -30,6 +30,8 @@ ports are synchronous to the rising edge of ``ring_clk``.
      - in
      - 1
      - Core clock, 800 MHz (1.25 ns) in normal operation, 100 MHz in scan shift.
+       It may stop only while the block is idle (no op, beat or READ
+       outstanding), and the ring master makes no update until it runs again.
    * - ``rst_n``
      - in
      - 1
@@ -130,9 +132,9 @@ Handshakes
 
 The op, write and result ports use a valid/ready handshake. A transfer happens
 at a rising edge of ``clk`` where both valid and ready are 1. The sender keeps
-valid and its data stable until the transfer. The block may lower ``op_ready``
-or ``wr_ready`` while valid is low or high, and raises them without waiting for
-valid. ``rd_valid`` stays high and ``rd_data``, ``rd_tag`` and ``rd_index``
+valid and its data stable until the transfer, except while ``rst_n`` is low.
+The block may lower ``op_ready`` or ``wr_ready`` while valid is low or high,
+and raises them without waiting for valid. ``rd_valid`` stays high and ``rd_data``, ``rd_tag`` and ``rd_index``
 stay stable until the beat is taken.
 
 Ops
@@ -256,8 +258,8 @@ each case where two requests meet.
      - The beat waits at the head of the beat queue until every earlier op that
        uses its tile has finished with it: an A or B beat waits for earlier MMAs
        on the context, a C beat for earlier MMAs and READs on the context.
-       Later beats wait behind it, while ops and beats that do not depend on it
-       go on.
+       Later beats wait behind it, whatever their context, and ops that do not
+       depend on it go on.
    * - Two beats to the same address
      - The later one wins.
    * - Op and beat taken in the same cycle
@@ -317,6 +319,10 @@ event in any cycle and stays set until it is cleared through the ring.
 
 Only steps of real elements count. :doc:`arithmetic` defines each event.
 
+An illegal op or beat sets ``illegal`` by the second ``clk`` edge after the edge
+that takes it. An MMA's events are in the sticky bits before a later READ of its
+context returns its first beat.
+
 Ring
 ----
 
@@ -362,10 +368,9 @@ applied:
 
 The ring master must wait 8 ``ring_clk`` cycles after an update: ``ring_shift``
 and ``ring_update`` must both be 0 at the 7 rising edges that follow the update
-edge. The status field is loaded by then. If ``ring_shift`` rises earlier, the
-status load is cancelled and the field keeps the shifted data. An update that
-arrives during the wait is ignored. ``ring_update`` together with
-``ring_shift`` is ignored and the segment shifts.
+edge. The status field is loaded by then. The outcome of a shift or update
+during the wait is not specified. ``ring_update`` together with ``ring_shift``
+is ignored and the segment shifts.
 
 Lane enables
 ~~~~~~~~~~~~
@@ -396,11 +401,12 @@ reset. No port takes a transfer while the logic behind it is in reset.
    * - ``rst_n`` alone
      - Ops and beats that were taken and not finished are dropped, a running
        READ stops, the sticky status and the held copy are cleared, and
-       ``rd_valid``, ``op_ready`` and ``wr_ready`` are 0. Register file words
-       that were being written are undefined, the rest keep their data. The
-       core keeps no lane enables: MMAs taken after the reset start only once it
-       has captured the ring's enables again, which it requests by itself within
-       20 ``ring_clk`` cycles of leaving reset.
+       ``rd_valid``, ``op_ready`` and ``wr_ready`` are 0. Each A, B, C or D
+       value that a dropped MMA or beat would have written holds its old or
+       its new value, and the rest keep theirs. The core keeps no lane
+       enables: MMAs taken after the reset start only once it has captured
+       the ring's enables again, which it requests by itself within 20
+       ``ring_clk`` cycles of leaving reset.
      - Not affected. Shifts and updates go on. An update whose status the core
        has not yet captured is answered after the core leaves reset, with the
        cleared status.
@@ -417,7 +423,8 @@ reset. No port takes a transfer while the logic behind it is in reset.
 ``op_ready`` and ``wr_ready`` rise at the first rising edge of ``clk`` after the
 core leaves reset, that is, at the third or fourth edge after ``rst_n`` rises.
 A sender may raise valid in the first cycle after ``rst_n`` rises and hold it
-until it is taken. The ring takes no shift or update from the fall of
+until it is taken. From the fall of ``rst_n`` until it rises, a sender may drop
+valid or change its data. The ring takes no shift or update from the fall of
 ``ring_rst_n`` until its rise and at the first three rising edges of
 ``ring_clk`` after the rise; the master may shift or update from the fourth edge
 on.

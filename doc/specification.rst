@@ -302,18 +302,19 @@ A tile takes
      - 264
      - 1.55
 
-Only eight lanes keep each lane near two products a cycle, because 8 divides
-16. Another lane count needs a schedule that keeps two products a lane-cycle,
-costed before it is chosen, and a throughput goal restated for it. At eight
-lanes a tile is 4,096 products in 264 cycles, 15.5 a cycle against a peak of
-16.
+With nine or ten lanes enabled, back-to-back MMAs follow each other every 269
+cycles. Only eight lanes keep each lane near two products a cycle, because 8
+divides 16. Another lane count needs a schedule that keeps two products a
+lane-cycle, costed before it is chosen, and a throughput goal restated for it.
+At eight lanes a tile is 4,096 products in 264 cycles, 15.5 a cycle against a
+peak of 16.
 
 The engine holds a current and a next MMA. The next MMA's collectors are filled
-during the current one's last groups, and its first group follows the current
-one's last group directly, so the pipeline drains under the next tile and 264
-cycles is the sustained interval. A group starts only when its A rows, its B
-columns and its C values are all present, and otherwise waits at the group
-boundary. Once started, a group runs its 24 cycles without a stall.
+during the current one's last groups. At eight lanes its first group follows
+the current one's last group directly, so the pipeline drains under the next
+tile and 264 cycles is the sustained interval. A group starts only when its A
+rows, its B columns and its C values are all present, and otherwise waits at
+the group boundary. Once started, a group runs its 24 cycles without a stall.
 
 Effective lane mask
 ~~~~~~~~~~~~~~~~~~~
@@ -1259,8 +1260,9 @@ B column registers, crossbar register and clock gate is about 4,000 placed
 instances. Six lanes would come nearer to 50,000 placed instances, but only a
 lane count that divides 16 keeps two products per lane per cycle. Six lanes
 take 384 cycles a tile, against the 264 that the specification's throughput
-goal sets. Ten lanes also take 264 cycles, with 25% more lane hardware at
-1.55 products per lane per cycle, and move the count away from 50,000.
+goal sets. Ten lanes take 264 cycles a tile but 269 between back-to-back
+MMAs, with 25% more lane hardware at 1.55 products per lane per cycle, and
+move the count away from 50,000.
 
 RTL freeze
 ----------
