@@ -358,11 +358,11 @@ applied:
 
 1. The enable field is copied to the lane-enable register, and the clear bit is
    held.
-2. The core captures the enables for the MMAs that start from then on, and
-   copies its sticky status bits into a held copy. If the clear bit was set, it
-   clears the sticky bits in the same cycle. An event in the cycle of the copy
-   is not in the copy and stays in the sticky bits, so every event is reported
-   by exactly one update with clear.
+2. The core captures the enables for MMAs that start later (see
+   `Lane enables`_), and copies its sticky status bits into a held copy. If
+   the clear bit was set, it clears the sticky bits in the same cycle. An
+   event in the cycle of the copy is not in the copy and stays in the sticky
+   bits, so every event is reported by exactly one update with clear.
 3. The held copy is loaded into the status field of the segment. The enable
    and clear fields keep what was shifted in.
 
@@ -375,11 +375,14 @@ is ignored and the segment shifts.
 Lane enables
 ~~~~~~~~~~~~
 
-Each MMA takes the lane enables that the core holds when the MMA starts and
-keeps them until its last element is written back. If the enables are all zero,
-the MMA runs on all lanes and sets the ``illegal`` status bit. Enables change
-only the lanes that compute and the time a tile takes, never the results. After
-a ring reset the lane-enable register holds all ones.
+An MMA starts when the block first reads its operands (A rows, B columns or C
+values). It takes the lane enables that the core holds then and keeps them
+until its last element is written back. An MMA takes no enables while it waits
+to start, so an update that the core captures more than two ``clk`` cycles
+before an MMA starts applies to that MMA. If the enables are all zero, the
+MMA runs on all lanes and sets the ``illegal`` status bit when it starts.
+Enables change only the lanes that compute and the time a tile takes, never
+the results. After a ring reset the lane-enable register holds all ones.
 
 Reset
 -----
@@ -400,16 +403,17 @@ reset. No port takes a transfer while the logic behind it is in reset.
      - Ring domain
    * - ``rst_n`` alone
      - Ops and beats that were taken and not finished are dropped, a running
-       READ stops, the sticky status and the held copy are cleared, and
-       ``rd_valid``, ``op_ready`` and ``wr_ready`` are 0. Each A, B, C or D
-       value that a dropped MMA or beat would have written holds its old or
-       its new value, and the rest keep theirs. The core keeps no lane
-       enables: MMAs taken after the reset start only once it has captured
-       the ring's enables again, which it requests by itself within 20
-       ``ring_clk`` cycles of leaving reset.
-     - Not affected. Shifts and updates go on. An update whose status the core
-       has not yet captured is answered after the core leaves reset, with the
-       cleared status.
+       READ stops, the sticky status is cleared, and ``rd_valid``,
+       ``op_ready`` and ``wr_ready`` are 0. Each A, B, C or D value that a
+       dropped MMA or beat would have written holds its old or its new value,
+       and the rest keep theirs. The core keeps no lane enables: MMAs taken
+       after the reset start only once it has captured the ring's enables
+       again, which it requests by itself within 20 ``ring_clk`` cycles of
+       leaving reset.
+     - Not affected. Shifts and updates go on. An update during a core reset
+       is applied, and its status field is loaded within the wait, with the
+       cleared status (00000) if the core captures it in reset. The core takes
+       the last update's enables when it leaves reset.
    * - ``ring_rst_n`` alone
      - Not affected. The core keeps the lane enables it last captured, and
        ignores the ring while the ring is in reset and for three ``clk`` cycles

@@ -319,12 +319,16 @@ the group boundary. Once started, a group runs its 24 cycles without a stall.
 Effective lane mask
 ~~~~~~~~~~~~~~~~~~~
 
-Each MMA takes its effective mask when its prefetch begins: the captured lane
-enables of the lanes that exist, or all lanes if that is zero, which also sets
-the ``illegal`` status bit. The MMA keeps this mask for its lane map, its
-collector loads and the lane clock gates until its last element is written
-back. A ring update in mid-tile therefore changes only MMAs whose prefetch
-begins after the core has captured it.
+An MMA takes no lane enables when it issues into the engine, where it may wait
+in the next slot. Its lane mask, ranks, lane count, column count and
+zero-enable flag follow ``lane_enable`` until its prefetch begins, at the first
+read of its A rows, B columns or C values, and are fixed from then until its
+last write-back. The effective mask is the captured enables of the lanes that
+exist, or all lanes if that is zero, and the ``illegal`` event for zero
+enables is raised when the prefetch begins. The MMA uses this mask for its
+lane map, its collector loads and the lane clock gates. A ring update that the
+core captures while an MMA waits therefore changes that MMA if the capture
+comes more than two cycles before its prefetch begins.
 
 Data movement
 ~~~~~~~~~~~~~
@@ -517,14 +521,15 @@ crosses is held stable while its qualifier passes through a synchronizer.
        core reset.
    * - ``sticky[4:0]``, ``held[4:0]``
      - core
-     - Sticky status, and the copy returned to the ring.
+     - Sticky status, and the copy returned to the ring. The core reset
+       clears ``sticky`` and leaves ``held``.
    * - ``upd_ack``
      - core
-     - Update acknowledge.
+     - Update acknowledge. Cleared by the ring reset, not by the core reset.
    * - ``mask_req``
      - core
      - Mask request. Set by the core reset, cleared when enables are
-       captured.
+       captured out of reset.
 
 Update handshake
 ~~~~~~~~~~~~~~~~
@@ -552,6 +557,15 @@ The core answers a request within four ``clk`` cycles (5 ns), half a
 edge after the update, and the handshake is idle after the fifth. The wait of
 eight ``ring_clk`` cycles that :doc:`interface` asks of the ring master leaves
 two edges of margin.
+
+The core answers an update during a core reset too, because that reset leaves
+``upd_ack`` and ``held`` alone. A capture in reset copies the cleared
+``sticky`` (00000) into ``held`` and loads ``lane_enable`` like any other,
+while ``mask_req`` stays set, so after the reset the core requests the enables
+again and runs with the last update's enables. An update during a core reset,
+or one whose handshake is open when the reset begins, therefore loads the
+status field within the master's wait like any other, and the ring needs no
+knowledge of the reset.
 
 Mask request after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -591,9 +605,7 @@ The ``mask_ans`` edge detector is loaded with its synchronizer's output while
 the core is in reset, so nothing pulses until the chain holds real data. The
 ring's synchronized reset is brought into the core through ``mma_sync``, and
 the core ignores ``upd_req`` and ``mask_ans`` while it is high and for three
-``clk`` cycles after, during which the detector is also loaded. The ring
-holds ``upd_req`` until it sees an acknowledge, so an update taken during a
-core reset is answered after the core leaves reset.
+``clk`` cycles after, during which the detector is also loaded.
 
 Crossings
 ~~~~~~~~~
@@ -654,8 +666,9 @@ Each lane's flip-flops, the X register among them, are clocked through an
 ``mma_clock_gate`` (ICG with test enable). Its enable is the core reset or the
 lane's active bit, which the sequencer holds from the start of an MMA's
 prefetch until its last write-back for every lane in that MMA's effective
-mask. A lane stops only when its work is done, and every flip-flop sees clock
-edges while reset is asserted.
+mask. An MMA that waits in the next slot opens no gate. A lane stops only when
+its work is done, and every flip-flop sees clock edges while reset is
+asserted.
 
 With ``test_mode`` at 1, ``mma_clock_mux`` clocks the ring domain from
 ``clk``, so every flip-flop shifts on one clock. ``test_mode`` and
