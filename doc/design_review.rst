@@ -151,8 +151,8 @@ top-level testbench.
      - high
      - The mask answer carries enables only, with no status copy, clear or
        acknowledge. Status is loaded only for an outstanding ``ring_update``,
-       and the load is cancelled when ``ring_shift`` rises. The acknowledge is
-       a level, so a core reset can only withdraw it.
+       and a shift before the acknowledge cancels the load. The acknowledge is
+       a level that only the ring reset clears, so a core reset leaves it.
      - Bench run ``ring_frame`` (a core reset alone while a frame waits half
        shifted in the segment, frame checked). The run fails on a design that
        loads status when it answers the core's request.

@@ -1320,6 +1320,13 @@ is high in 55% of the workload's cycles, so an enable from it would save little
 and would put a port term on a gate enable. The accumulator loop, its
 arithmetic and the sign-off bench are unchanged.
 
+Release 1.7 changed the RTL a second time, on failing tests of the unit
+benches (run 34). The status unit did not answer an update while the core was
+in reset, so the ring ignored every later update until the reset ended, and the
+tile sequencer fixed a waiting MMA's lane enables when it was issued. Both now
+behave as sections "Update handshake" and "Effective lane mask" describe. The
+datapath, the tile schedule and the sign-off bench are unchanged.
+
 Measured figures
 ----------------
 
