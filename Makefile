@@ -111,9 +111,9 @@ $(ORFS_RESULTS)/3_place.def: $(BUILD)/stamps/place.sha $(BUILD)/synth/$(TOP).v
 	$(ORFS) place 2>&1 | tee $(BUILD)/place.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
 	test -f $@
 
-# clock tree and routing, the hold ECO of both modes on the routed database, then fill
-# and the GDS; the routed database is timed in each mode at each corner before and after
-# the ECO (eco_before.txt, eco_after.txt)
+# clock tree and routing, the hold ECO of both modes on the routed database, the port paths
+# again one corner a session, then fill and the GDS; the routed database is timed in each
+# mode at each corner before and after the ECO (eco_before.txt, eco_after.txt)
 ORFS_REPORTS := $(BUILD)/pnr/reports/asap7/$(TOP)/base
 ECO_HOLD_MARGIN ?= 12
 ECO_PORT_HOLD_MARGIN ?= 20
@@ -149,6 +149,11 @@ $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/3_place.def
 		$(ECO) ECO_MODE=$$mode $(ROUTER) flow/eco_hold.tcl > $(BUILD)/eco_$$mode.log 2>&1 || { tail -20 $(BUILD)/eco_$$mode.log; exit 1; }; \
 		grep '^eco:' $(BUILD)/eco_$$mode.log; \
 	done
+	for mode in func shift; do for corner in fast slow; do \
+		$(ECO) ECO_MODE=$$mode ECO_CORNER=$$corner $(ROUTER) flow/eco_port_hold.tcl > $(BUILD)/eco_ports_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(BUILD)/eco_ports_$${mode}_$$corner.log; exit 1; }; \
+		grep -E '^eco ports: [a-z]+ mode' $(BUILD)/eco_ports_$${mode}_$$corner.log; \
+	done; done
 	$(call eco_report,5_route,eco_after)
 	$(ORFS) do-finish do-gds 2>&1 | tee $(BUILD)/finish.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
 	test -f $@
