@@ -261,7 +261,7 @@ signoff: handoff $(MACRO_LIB)
 # the model against the reference's cases, and the unit benches
 model-test:
 	python3 -m pytest -q tests
-unit: unit-lane unit-ctrl_ring unit-ctrl_flow unit-engine_mma
+unit: unit-lane unit-ctrl_ring unit-ctrl_flow unit-engine_mma unit-engine_mma6
 unit-lane:
 	$(MAKE) --no-print-directory -f tb/unit/lane.mk lane
 
@@ -271,6 +271,8 @@ UNIT_ctrl_ring := rtl/mma_sync.sv rtl/mma_reset_sync.sv rtl/mma_clock_mux.sv rtl
 UNIT_ctrl_flow := rtl/mma_sync.sv rtl/mma_reset_sync.sv rtl/mma_op_queue.sv rtl/mma_write_path.sv \
 	rtl/mma_readout.sv rtl/mma_regfile_bank.sv tb/models/fakeregfile_128x64.v
 UNIT_engine_mma := $(RTL) $(wildcard tb/models/*.v)
+# the engine bench at six lanes, through a top that sets the parameter
+UNIT_engine_mma6 := tb/unit/engine_mma_tb.sv $(UNIT_engine_mma)
 unit-%:
 	mkdir -p $(BUILD)/unit/$*
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $*_tb \

@@ -177,6 +177,31 @@ module ctrl_ring_tb;
     repeat (6) @(negedge ring_clk);
   endtask
 
+  // update at the edge after the last shift, then the 7 quiet edges
+  task automatic shift_and_update(input logic [SEGMENT-1:0] frame_in, output logic [SEGMENT-1:0] frame_out);
+    for (int i = SEGMENT - 1; i >= 0; i--) begin
+      @(negedge ring_clk);
+      ring_shift = 1'b1;
+      ring_in = frame_in[i];
+      frame_out[i] = ring_out;
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    update_clear.push_back(frame_in[SEGMENT-1]);
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    repeat (6) @(negedge ring_clk);
+  endtask
+
+  task automatic check_segment(input logic [SEGMENT-1:0] answer, input logic [SEGMENT-1:0] expected, input string what);
+    check(answer == expected,
+          $sformatf("%s: segment %b_%b_%b, expected %b_%b_%b", what,
+                    answer[SEGMENT-1], answer[LANES+4:LANES], answer[LANES-1:0],
+                    expected[SEGMENT-1], expected[LANES+4:LANES], expected[LANES-1:0]));
+  endtask
+
   task automatic ring_idle(input int cycles);
     repeat (cycles) @(negedge ring_clk);
   endtask
@@ -354,7 +379,8 @@ module ctrl_ring_tb;
     expect_mask(8'h3C, "long core reset");
     apply_and_check(1'b1, 8'h3C, "status after long reset");
 
-    // core reset over an update, answered in the reset with the cleared status
+    // Core reset over an update, released while the master shifts. The update
+    // is answered with the cleared status within the master's wait.
     pulse_event(5'b00110);
     @(negedge clk);
     rst_n = 1'b0;
@@ -384,10 +410,11 @@ module ctrl_ring_tb;
             "reset during shift: stream broken");
     end
     check(captures > 0 && lane_enable == 8'h66 && mask_valid, $sformatf("reset during shift: enables %h", lane_enable));
+    update_clear.delete();
     expected_report.delete();
     apply_and_check(1'b1, 8'h66, "status after reset during shift");
 
-    // the same with a pause in the shift, so the acknowledge meets an idle ring
+    // the same with a pause in the shift at the release
     pulse_event(5'b01001);
     @(negedge clk);
     rst_n = 1'b0;
@@ -419,6 +446,7 @@ module ctrl_ring_tb;
       check(stream_out[SEGMENT-1:0] == stream_in[2*SEGMENT-1 -: SEGMENT], "reset during paused shift: stream broken");
     end
     check(lane_enable == 8'h99 && mask_valid, $sformatf("reset during paused shift: enables %h", lane_enable));
+    update_clear.delete();
     expected_report.delete();
     apply_and_check(1'b1, 8'h99, "status after reset during paused shift");
 
@@ -484,6 +512,76 @@ module ctrl_ring_tb;
     expect_mask('1, "both resets, core first");
     ring_idle(3);
     apply_and_check(1'b0, 8'h24, "after both resets");
+
+    // Updates while the core is in reset. Each is answered with the cleared
+    // status within the master's wait and its enables reach the core.
+    pulse_event(5'b01100);
+    @(negedge clk);
+    rst_n = 1'b0;
+    shift_and_update(frame(1'b1, 5'b10101, 8'h52), answer);
+    shift_and_update(frame(1'b1, 5'b10101, 8'hB5), answer);
+    check_segment(answer, frame(1'b1, 5'd0, 8'h52), "first update in core reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_idle(30);
+    check(lane_enable == 8'hB5 && mask_valid,
+          $sformatf("updates in core reset: enables %h after the reset, expected b5", lane_enable));
+    shift_frame(frame(1'b0, 5'd0, 8'hB5), answer);
+    check_segment(answer, frame(1'b1, 5'd0, 8'hB5), "second update in core reset");
+    update_clear.delete();
+    expected_report.delete();
+    apply_and_check(1'b1, 8'hB5, "after updates in core reset");
+
+    // one update, read back before the core leaves reset
+    pulse_event(5'b00011);
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_idle(2);
+    shift_and_update(frame(1'b0, 5'b10101, 8'h3C), answer);
+    shift_frame(frame(1'b0, 5'd0, 8'h3C), answer);
+    check_segment(answer, frame(1'b0, 5'd0, 8'h3C), "update read back in core reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_idle(30);
+    check(lane_enable == 8'h3C && mask_valid,
+          $sformatf("update read back in core reset: enables %h after the reset, expected 3c", lane_enable));
+    update_clear.delete();
+    expected_report.delete();
+    apply_and_check(1'b1, 8'h3C, "after an update read back in core reset");
+
+    // a core reset that begins one or two ring cycles after an update edge
+    for (int delay = 1; delay <= 2; delay++) begin
+      string when;
+      when = delay == 1 ? "reset one cycle into an update" : "reset two cycles into an update";
+      apply_and_check(1'b1, 8'hFF, "before a reset in an update");
+      shift_frame(frame(1'b0, 5'b10101, 8'h0F), answer);
+      @(negedge ring_clk);
+      update_clear.push_back(1'b0);
+      ring_update = 1'b1;
+      fork
+        begin
+          repeat (delay + 1) @(posedge ring_clk);
+          rst_n = 1'b0;
+        end
+      join_none
+      @(negedge ring_clk);
+      ring_update = 1'b0;
+      repeat (6) @(negedge ring_clk);
+      shift_and_update(frame(1'b1, 5'b10101, 8'hC3), answer);
+      check_segment(answer, frame(1'b0, 5'd0, 8'h0F), when);
+      shift_and_update(frame(1'b0, 5'b01010, 8'h3C), answer);
+      check_segment(answer, frame(1'b1, 5'd0, 8'hC3), {when, ", next update"});
+      @(negedge clk);
+      rst_n = 1'b1;
+      ring_idle(30);
+      check(lane_enable == 8'h3C && mask_valid,
+            $sformatf("%s: enables %h after the reset, expected 3c", when, lane_enable));
+      shift_frame(frame(1'b0, 5'd0, 8'h3C), answer);
+      check_segment(answer, frame(1'b0, 5'd0, 8'h3C), {when, ", last update"});
+      update_clear.delete();
+      expected_report.delete();
+    end
+    apply_and_check(1'b1, 8'hFF, "after resets in an update");
 
     $display("ctrl_ring: %0d captures", captures);
     $display("%0d passed, %0d failed", passed, failed);

@@ -1,6 +1,10 @@
 `timescale 1ns / 1ps
 
-module engine_mma_tb;
+module engine_mma_tb #(
+  parameter int LANES = 8
+);
+
+  localparam int SEGMENT = LANES + 6;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -24,7 +28,9 @@ module engine_mma_tb;
   logic         ring_out;
   logic [15:0]  scan_out;
 
-  sangli_mma dut (
+  sangli_mma #(
+    .LANES(LANES)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .op_valid(op_valid),
@@ -167,6 +173,22 @@ module engine_mma_tb;
     end
   end
 
+  function automatic int tile_errors(input logic [31:0] tile [256], input int scale, input int offset, input string name);
+    int bad;
+    bad = 0;
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (tile[16 * i + j] !== fp32_of(scale * (16 * i + j) + offset)) begin
+          if (bad < 4) begin
+            $display("%s: d[%0d][%0d] = %h, expected %h", name, i, j, tile[16 * i + j], fp32_of(scale * (16 * i + j) + offset));
+          end
+          bad++;
+        end
+      end
+    end
+    return bad;
+  endfunction
+
   task automatic read_and_check(input logic [1:0] ctx, input logic [7:0] tag, input int scale, input int offset, input string name);
     int bad;
     beats_seen = 0;
@@ -174,17 +196,7 @@ module engine_mma_tb;
     while (beats_seen < 32) begin
       @(negedge clk);
     end
-    bad = 0;
-    for (int i = 0; i < 16; i++) begin
-      for (int j = 0; j < 16; j++) begin
-        if (result[16 * i + j] !== fp32_of(scale * (16 * i + j) + offset)) begin
-          if (bad < 4) begin
-            $display("%s: d[%0d][%0d] = %h, expected %h", name, i, j, result[16 * i + j], fp32_of(scale * (16 * i + j) + offset));
-          end
-          bad++;
-        end
-      end
-    end
+    bad = tile_errors(result, scale, offset, name);
     if (tag_seen !== tag) begin
       $display("%s: tag %h, expected %h", name, tag_seen, tag);
       bad++;
@@ -221,17 +233,122 @@ module engine_mma_tb;
     failures += (interval != expected) ? 1 : 0;
   endtask
 
+  // ops in consecutive cycles
+  function automatic logic [63:0] op_word(input logic [3:0] opcode, input logic [1:0] ctx, input logic [7:0] tag);
+    return {48'd0, tag, 2'b00, ctx, opcode};
+  endfunction
+
+  task automatic send_ops(input logic [63:0] ops [$]);
+    foreach (ops[n]) begin
+      @(negedge clk);
+      op_valid = 1'b1;
+      op_data = ops[n];
+      while (!op_ready) begin
+        @(negedge clk);
+      end
+    end
+    @(negedge clk);
+    op_valid = 1'b0;
+  endtask
+
+  // Frames of any lane count, with the old segment shifted out. An update
+  // comes at the edge after the last shift and is followed by the 7 quiet edges.
+  function automatic logic [SEGMENT-1:0] ring_word(input bit clear, input logic [4:0] status, input logic [LANES-1:0] enables);
+    return {clear, status, enables};
+  endfunction
+
+  task automatic ring_exchange(input logic [SEGMENT-1:0] frame_in, input bit update, output logic [SEGMENT-1:0] frame_out);
+    for (int b = SEGMENT - 1; b >= 0; b--) begin
+      @(negedge ring_clk);
+      frame_out[b] = ring_out;
+      ring_in = frame_in[b];
+      ring_shift = 1'b1;
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    if (update) begin
+      ring_update = 1'b1;
+      @(negedge ring_clk);
+      ring_update = 1'b0;
+      repeat (6) @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic check_segment(input logic [SEGMENT-1:0] answer, input logic [SEGMENT-1:0] expected, input string name);
+    $display("%s: segment %b_%b_%b, expected %b_%b_%b", name,
+             answer[SEGMENT-1], answer[LANES+4:LANES], answer[LANES-1:0],
+             expected[SEGMENT-1], expected[LANES+4:LANES], expected[LANES-1:0]);
+    failures += (answer !== expected) ? 1 : 0;
+  endtask
+
+  // reads by tag, for reads that overlap mmas
+  logic [31:0] tag_result [256][256];
+  int          tag_beats [256];
+  int          tag_first [256];
+
+  always @(negedge clk) begin
+    if (rd_valid && rd_ready) begin
+      for (int e = 0; e < 8; e++) begin
+        tag_result[rd_tag][16 * int'(rd_index[4:1]) + 8 * int'(rd_index[0]) + e] = rd_data[32 * e +: 32];
+      end
+      if (rd_index == 5'd0) begin
+        tag_first[rd_tag] = cycle;
+      end
+      tag_beats[rd_tag]++;
+    end
+  end
+
+  task automatic check_read(input logic [7:0] tag, input int scale, input int offset, input string name);
+    int bad;
+    while (tag_beats[tag] < 32) begin
+      @(negedge clk);
+    end
+    bad = tile_errors(tag_result[tag], scale, offset, name);
+    $display("%s: %0d of 256 elements wrong", name, bad);
+    failures += (bad != 0) ? 1 : 0;
+  endtask
+
+  task automatic check_spacing(input logic [7:0] first, input logic [7:0] second, input int expected, input string name);
+    int spacing;
+    spacing = tag_first[second] - tag_first[first];
+    $display("%s: %0d cycles between first beats, expected %0d", name, spacing, expected);
+    failures += (spacing != expected) ? 1 : 0;
+  endtask
+
+  // 24 * ceil(16 * ceil(16 / lanes) / 3)
+  function automatic int tile_time(input int lanes);
+    return 24 * ((16 * ((16 + lanes - 1) / lanes) + 2) / 3);
+  endfunction
+
+  // D words that the last group of a tile writes back. Back to back, the
+  // second completion moves by the difference of the two tiles' counts.
+  function automatic int last_group_words(input int lanes);
+    int outputs;
+    int column;
+    int words;
+    bit [15:0][7:0] written;
+    outputs = 16 * ((16 + lanes - 1) / lanes);
+    words = 0;
+    written = '0;
+    for (int o = 3 * ((outputs - 1) / 3); o < outputs; o++) begin
+      for (int q = 0; q < lanes; q++) begin
+        column = q + lanes * (o / 16);
+        if (column < 16 && !written[o % 16][column / 2]) begin
+          written[o % 16][column / 2] = 1'b1;
+          words++;
+        end
+      end
+    end
+    return words;
+  endfunction
+
   // masks and the tile cycles they give, 24 * ceil(16 * ceil(16 / lanes) / 3)
   logic [7:0] masks [5] = '{8'b0010_0101, 8'b1000_0000, 8'b0111_1111, 8'b0101_1011, 8'b0000_0000};
   int         tile_cycles [5] = '{768, 2064, 384, 528, 264};
 
-  initial begin
+  task automatic eight_lane_tests();
     string name;
-
-    repeat (3) @(negedge ring_clk);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    repeat (6) @(negedge ring_clk);
 
     // all lanes after reset
     load_tile(2'd0, 1, 1'b1, 1'b1);
@@ -269,7 +386,7 @@ module engine_mma_tb;
     read_and_check(2'd3, 8'h03, 1, 0, "zero c, context 3");
     read_and_check(2'd0, 8'h04, 3, 1, "accumulate, context 0");
 
-    // the enables change while an mma runs, so the next one prefetches with another mask
+    // the enables change twice while a one-lane mma runs
     ring_frame(8'b1000_0000);
     load_tile(2'd1, 2, 1'b0, 1'b1);
     send_op(4'h1, 2'd1, 8'h00);
@@ -279,16 +396,17 @@ module engine_mma_tb;
     repeat (50) @(negedge clk);
     ring_frame(8'b0010_0101);
     send_op(4'h2, 2'd3, 8'h00);
-    // Both waiting mmas prefetch after the second capture, so both run on three
-    // lanes. The last groups drain 1, 3 and 3 words, so back to back the second
-    // completion comes 2 cycles after the tile time.
+    // The mma taken at eight lanes begins its prefetch some 1,950 cycles into
+    // the one-lane tile, after the three-lane enables are captured, so both
+    // later mmas run on three lanes. The last groups drain 1, 3 and 3 words,
+    // so back to back the completions come 2 cycles after and on the tile time.
     wait_done(17);
     $display("one lane then three: %0d cycles between completions, expected 770", done_cycle[15] - done_cycle[14]);
     failures += (done_cycle[15] - done_cycle[14] != 770) ? 1 : 0;
     check_interval(768, "three lanes then three");
     read_and_check(2'd1, 8'h09, 2, 2, "one lane, with c");
-    read_and_check(2'd2, 8'h0a, 1, 0, "three lanes, zero c, context 2");
-    read_and_check(2'd3, 8'h0b, 1, 0, "three lanes, zero c, context 3");
+    read_and_check(2'd2, 8'h0a, 1, 0, "taken at eight lanes, zero c");
+    read_and_check(2'd3, 8'h0b, 1, 0, "taken at three lanes, zero c");
 
     // new enables reach the ring during a core reset, and mmas queued right after it wait for the capture
     load_tile(2'd1, 2, 1'b0, 1'b1);
@@ -323,11 +441,90 @@ module engine_mma_tb;
     failures += (done_active[19] != 8'hff) ? 1 : 0;
     read_and_check(2'd1, 8'h07, 2, 2, "after both resets, with c");
     read_and_check(2'd2, 8'h08, 1, 0, "after both resets, zero c");
+  endtask
+
+  // two updates while the core is in reset, the mmas after it on the second one's enables
+  task automatic core_reset_update_test();
+    logic [SEGMENT-1:0] answer;
+
+    load_tile(2'd0, 1, 1'b1, 1'b1);
+    load_tile(2'd1, 2, 1'b1, 1'b1);
+    load_tile(2'd2, 3, 1'b1, 1'b1);
+    repeat (20) @(negedge clk);
+    rst_n = 1'b0;
+    ring_exchange(ring_word(1'b1, 5'b10101, 8'h52), 1'b1, answer);
+    ring_exchange(ring_word(1'b1, 5'b10101, 8'hb5), 1'b1, answer);
+    check_segment(answer, ring_word(1'b1, 5'd0, 8'h52), "first update in core reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (30) @(negedge ring_clk);
+    ring_exchange(ring_word(1'b0, 5'd0, 8'hb5), 1'b0, answer);
+    check_segment(answer, ring_word(1'b1, 5'd0, 8'hb5), "second update in core reset");
+
+    send_ops('{op_word(4'h1, 2'd0, 8'h00), op_word(4'h3, 2'd0, 8'h20),
+               op_word(4'h1, 2'd1, 8'h00), op_word(4'h3, 2'd1, 8'h21),
+               op_word(4'h1, 2'd2, 8'h00), op_word(4'h3, 2'd2, 8'h22)});
+    check_read(8'h20, 2, 1, "after updates in core reset, context 0");
+    check_read(8'h21, 2, 2, "after updates in core reset, context 1");
+    check_read(8'h22, 2, 3, "after updates in core reset, context 2");
+    check_spacing(8'h20, 8'h21, 528, "after updates in core reset, contexts 0 then 1");
+    check_spacing(8'h21, 8'h22, 528, "after updates in core reset, contexts 1 then 2");
+  endtask
+
+  // An mma taken behind a one-lane mma gets the enables captured before its
+  // prefetch begins, some 1,600 cycles after it was taken.
+  task automatic queued_mask_test();
+    logic [SEGMENT-1:0] answer;
+    int expected;
+
+    expected = tile_time(LANES) + last_group_words(LANES) - last_group_words(1);
+
+    // all lanes captured while queued
+    load_tile(2'd1, 2, 1'b1, 1'b1);
+    load_tile(2'd2, 3, 1'b1, 1'b1);
+    ring_exchange(ring_word(1'b1, 5'd0, LANES'(4)), 1'b1, answer);
+    send_ops('{op_word(4'h1, 2'd1, 8'h00), op_word(4'h1, 2'd2, 8'h00),
+               op_word(4'h3, 2'd1, 8'h23), op_word(4'h3, 2'd2, 8'h24)});
+    repeat (260) @(negedge clk);
+    ring_exchange(ring_word(1'b0, 5'd0, '1), 1'b1, answer);
+    check_read(8'h23, 2, 2, "all lanes while queued, first mma");
+    check_read(8'h24, 2, 3, "all lanes while queued, second mma");
+    check_spacing(8'h23, 8'h24, expected, "all lanes while queued");
+
+    // zero enables when taken, all lanes before the prefetch
+    load_tile(2'd1, 4, 1'b0, 1'b1);
+    load_tile(2'd2, 5, 1'b0, 1'b1);
+    ring_exchange(ring_word(1'b1, 5'd0, LANES'(4)), 1'b1, answer);
+    send_ops('{op_word(4'h1, 2'd1, 8'h00), op_word(4'h3, 2'd1, 8'h25)});
+    ring_exchange(ring_word(1'b0, 5'd0, '0), 1'b1, answer);
+    send_ops('{op_word(4'h1, 2'd2, 8'h00), op_word(4'h3, 2'd2, 8'h26)});
+    ring_exchange(ring_word(1'b0, 5'd0, '1), 1'b1, answer);
+    check_read(8'h25, 2, 4, "zero enables while queued, first mma");
+    check_read(8'h26, 2, 5, "zero enables while queued, second mma");
+    check_spacing(8'h25, 8'h26, expected, "zero enables while queued");
+    ring_exchange(ring_word(1'b1, 5'd0, '1), 1'b1, answer);
+    ring_exchange(ring_word(1'b0, 5'd0, '1), 1'b0, answer);
+    check_segment(answer, ring_word(1'b1, 5'd0, '1), "zero enables while queued, status");
+  endtask
+
+  initial begin
+    repeat (3) @(negedge ring_clk);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (6) @(negedge ring_clk);
+
+    // the masks and ring frames of the other tests are for eight lanes
+    if (LANES == 8) begin
+      eight_lane_tests();
+      core_reset_update_test();
+    end
+    queued_mask_test();
 
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d checks", failures);
+      $fatal(1);
     end
     $finish;
   end
