@@ -57,10 +57,10 @@ export NUM_CORES = 8
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 
-# scan chains, stitched by location after global placement
+# input port buffers restored and scan chains stitched by location after global placement
 export SCAN_CHAINS = 16
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # clock tree, then timing repair against the constraints read again with the tree in place
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
