@@ -1,6 +1,8 @@
-# Timing-driven global placement can take out a buffer that the flow's port buffering put on
-# an input (op_valid in release 1.7's builds), and sign-off wants one between every input
-# and its logic. Each such input gets its buffer again here, at the pin. The clocks,
+# Timing-driven global placement and the repair after the clock tree can take out a buffer
+# that the flow's port buffering put on an input (op_valid in release 1.7's builds), and
+# sign-off wants one between every input and its logic. Each such input gets its buffer
+# again here, at the pin, marked dont-touch so that later repair keeps it. The script runs
+# after global placement and again after the repair that follows the tree. The clocks,
 # test_mode, which selects the ring clock, and the scan inputs, which the scan stitch
 # buffers, are left as they are.
 set block [ord::get_db_block]
@@ -19,8 +21,9 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [$net getName] -location [list $x $y] \
-    -buffer_name port_buffer -net_name port_net
+  set buffer [insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
   puts "port buffers: $name drove [llength $loads] cells with no buffer"
   incr port_buffer_count
 }

@@ -249,6 +249,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
