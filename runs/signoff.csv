@@ -1,34 +1,34 @@
 name,figure,value
 sangli_mma,bench_cycles,3667
 sangli_mma,bench_tile_cycles,264
-sangli_mma,cell_area_um2,9012.2
+sangli_mma,cell_area_um2,8929.26
 sangli_mma,core_area_um2,27754.3
 sangli_mma,die_area_um2,28494
 sangli_mma,excepted_endpoints,58
 sangli_mma,exceptions,12
-sangli_mma,hold_slack_ns,0.010303
+sangli_mma,hold_slack_ns,0.010301
 sangli_mma,max_delays_ns,1.25
 sangli_mma,period_ns,1.25
-sangli_mma,power_mw,31.4107
-sangli_mma,setup_slack_ns,0.052251
-sangli_mma,synth_cells,41338
-sangli_mma,timed_endpoints,59092
-sangli_mma,wire_length_um,351352
+sangli_mma,power_mw,31.5702
+sangli_mma,setup_slack_ns,0.143334
+sangli_mma,synth_cells,41433
+sangli_mma,timed_endpoints,59108
+sangli_mma,wire_length_um,340928
 sangli_mma-937,bench_cycles,3667
 sangli_mma-937,bench_tile_cycles,264
-sangli_mma-937,cell_area_um2,8902.01
+sangli_mma-937,cell_area_um2,8999.67
 sangli_mma-937,core_area_um2,27754.3
 sangli_mma-937,die_area_um2,28494
 sangli_mma-937,excepted_endpoints,58
 sangli_mma-937,exceptions,12
-sangli_mma-937,hold_slack_ns,0.010149
+sangli_mma-937,hold_slack_ns,0.010292
 sangli_mma-937,max_delays_ns,2.3166
 sangli_mma-937,period_ns,1.0666
-sangli_mma-937,power_mw,33.275
-sangli_mma-937,setup_slack_ns,0.042291
-sangli_mma-937,synth_cells,41695
-sangli_mma-937,timed_endpoints,59092
-sangli_mma-937,wire_length_um,330683
+sangli_mma-937,power_mw,33.8048
+sangli_mma-937,setup_slack_ns,0.051993
+sangli_mma-937,synth_cells,41812
+sangli_mma-937,timed_endpoints,59108
+sangli_mma-937,wire_length_um,340519
 sangli_mma-937-compact,bench_cycles,3667
 sangli_mma-937-compact,bench_tile_cycles,264
 sangli_mma-937-compact,cell_area_um2,9002.39
