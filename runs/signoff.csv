@@ -31,31 +31,31 @@ sangli_mma-937,timed_endpoints,59108
 sangli_mma-937,wire_length_um,340519
 sangli_mma-937-compact,bench_cycles,3667
 sangli_mma-937-compact,bench_tile_cycles,264
-sangli_mma-937-compact,cell_area_um2,9002.39
+sangli_mma-937-compact,cell_area_um2,8973.45
 sangli_mma-937-compact,core_area_um2,18000.8
 sangli_mma-937-compact,die_area_um2,18597.5
 sangli_mma-937-compact,excepted_endpoints,58
 sangli_mma-937-compact,exceptions,12
-sangli_mma-937-compact,hold_slack_ns,0.01008
+sangli_mma-937-compact,hold_slack_ns,0.010181
 sangli_mma-937-compact,max_delays_ns,2.3166
 sangli_mma-937-compact,period_ns,1.0666
-sangli_mma-937-compact,power_mw,33.5146
-sangli_mma-937-compact,setup_slack_ns,0.0561
-sangli_mma-937-compact,synth_cells,41695
-sangli_mma-937-compact,timed_endpoints,59092
-sangli_mma-937-compact,wire_length_um,324463
+sangli_mma-937-compact,power_mw,33.4698
+sangli_mma-937-compact,setup_slack_ns,0.064146
+sangli_mma-937-compact,synth_cells,41812
+sangli_mma-937-compact,timed_endpoints,59108
+sangli_mma-937-compact,wire_length_um,319917
 sangli_mma-compact,bench_cycles,3667
 sangli_mma-compact,bench_tile_cycles,264
-sangli_mma-compact,cell_area_um2,8908.67
+sangli_mma-compact,cell_area_um2,8994.23
 sangli_mma-compact,core_area_um2,18000.8
 sangli_mma-compact,die_area_um2,18597.5
 sangli_mma-compact,excepted_endpoints,58
 sangli_mma-compact,exceptions,12
-sangli_mma-compact,hold_slack_ns,0.010197
+sangli_mma-compact,hold_slack_ns,0.009636
 sangli_mma-compact,max_delays_ns,1.25
 sangli_mma-compact,period_ns,1.25
-sangli_mma-compact,power_mw,31.3748
-sangli_mma-compact,setup_slack_ns,0.124856
-sangli_mma-compact,synth_cells,41338
-sangli_mma-compact,timed_endpoints,59092
-sangli_mma-compact,wire_length_um,335209
+sangli_mma-compact,power_mw,31.5458
+sangli_mma-compact,setup_slack_ns,0.081828
+sangli_mma-compact,synth_cells,41433
+sangli_mma-compact,timed_endpoints,59108
+sangli_mma-compact,wire_length_um,337162
