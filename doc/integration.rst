@@ -73,16 +73,16 @@ edge are required and not a spare.
      - 2.5%, 15.75 mV
      - the specification
    * - Block's drop from its M7 pins, VDD / VSS
-     - 1.36% / 1.40% (1.50% / 1.52% in the 937.5 MHz grade)
-     - sign-off, run 25
+     - 1.40% / 1.39% (1.55% / 1.56% in the 937.5 MHz grade)
+     - sign-off, run 34
    * - Left for the chip grid down to the pins
-     - about 1.1%
+     - about 1.1% (0.94% in the 937.5 MHz grade)
      - difference
 
 The register-file macros are taken at 2.5 mW each, an estimate, since they
-carry no power data. The block draws 31.4 mW in all at SS on the sustained
-workload (release 1.3, run 25), 20 mW of it in the macros and 11.4 mW in the
-cells, and 33.3 mW in the 937.5 MHz grade (release 1.2: 33.2 and 35.3 mW).
+carry no power data. The block draws 31.570 mW in all at SS on the sustained
+workload (release 1.7, run 34), 20.03 mW of it in the macros and 11.54 mW in
+the cells, and 33.805 mW in the 937.5 MHz grade, 13.77 mW of it in the cells.
 
 Clocks and resets
 -----------------
@@ -107,14 +107,16 @@ Clocks and resets
 
 The port budgets count from the mean clock arrival at each port group's
 registers, which the parent's clock must allow for. The project's own skew
-check measured these insertions on the routed block of the 800 MHz grade
-(release 1.3, run 25), from the clock pin to the registers' clock pins; the
-937.5 MHz grade's are in "Speed grades". Release 1.3 rebuilt the clock tree
-for power and holds each of ``op``, ``wr`` and ``rd`` within 10 ps of release
-1.2's mean at SS and FF (the port skew check holds this), so a chip balanced to
-release 1.2 needs no change for these groups. The ``ring`` group moved by more
-(release 1.2: 99.3 ps at SS, 51.2 ps at FF), which its 5 ns port budgets
-absorb; this is the one change of interface timing.
+check measures these insertions from the clock pin to the registers' clock
+pins, and holds each group's mean within 10 ps of the level's reference at SS
+and FF. The reference of both large grades is release 1.2's means of the
+``clk`` groups (``doc/port_insertion.csv``), to which the chip is balanced. On
+the routed block of the 800 MHz grade (release 1.7, run 34) every ``clk``
+group is within that window, and the ``ring`` group, which that reference does
+not list, is within 2 ps of release 1.2's, so a chip balanced to release 1.2
+needs no change for this grade. The 937.5 MHz grade and both compact levels are
+outside their windows (see "Speed grades", the compact levels' sections and
+"Open items").
 
 .. list-table::
    :header-rows: 1
@@ -128,27 +130,27 @@ absorb; this is the one change of interface timing.
    * - ``op_*``
      - ``clk``
      - 98
-     - 263.9 ps (256.7)
-     - 133.7 ps (133.9)
-     - -12.7 / +24.4 ps
+     - 259.7 ps (256.7)
+     - 133.8 ps (133.9)
+     - -10.1 / +14.2 ps
    * - ``wr_*``
      - ``clk``
      - 1,117
-     - 256.5 ps (257.5)
-     - 131.8 ps (132.9)
-     - -8.8 / +30.9 ps
+     - 255.4 ps (257.5)
+     - 130.0 ps (132.9)
+     - -7.0 / +19.2 ps
    * - ``rd_*``
      - ``clk``
      - 270
-     - 256.3 ps (258.7)
-     - 131.5 ps (133.3)
-     - -2.8 / +32.1 ps
+     - 255.1 ps (258.7)
+     - 132.4 ps (133.3)
+     - -5.2 / +19.7 ps
    * - ``ring_*``
      - ``ring_clk``
      - 25
-     - 118.5 ps (99.3)
-     - 61.1 ps (51.2)
-     - -0.4 / +0.3 ps
+     - 100.9 ps (99.3)
+     - 51.8 ps (51.2)
+     - -2.5 / +1.5 ps
 
 Release 1.2's means are in brackets.
 
@@ -157,7 +159,10 @@ Either reset can be applied alone, with the effects listed in
 because the core takes its lane enables only through a handshake with the ring
 domain. After a core reset no MMA starts until the ring has answered the
 core's request, and an update completes only when both sides have run their
-half.
+half. An update during a core reset is applied, and its status field is loaded
+within the master's wait, with the cleared status (00000) if the core captures
+it in reset. The ring master therefore needs no knowledge of a block's core
+reset.
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation. For scan
 shift, ``test_mode`` is 1, which clocks the ring domain from ``clk``, and
@@ -169,8 +174,12 @@ Ring
 Each block holds a 14-bit segment, so a ring through all 24 blocks is a shift
 register of 336 bits. The ring master must keep the rules of :doc:`interface`,
 section "Ring", for the wait after an update, and of section "Reset" for the
-quiet period around a ring reset. The ring has no ready signal, so the block
-cannot hold off a shift or update that comes too early.
+quiet period around a ring reset. The wait is the same whether or not a
+block's core is in reset. New enables apply to every MMA that starts more than
+two ``clk`` cycles after the core captures them, an MMA queued behind a
+running one included, as section "Lane enables" of :doc:`interface` gives it.
+The ring has no ready signal, so the block cannot hold off a shift or update
+that comes too early.
 
 Ports and budgets
 -----------------
@@ -214,7 +223,7 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop on one of 16 chains, each from
-``scan_in[i]`` to ``scan_out[i]``, 14 of 881 and 2 of 880 flip-flops. The
+``scan_in[i]`` to ``scan_out[i]``, 14 of 881 and 2 of 882 flip-flops. The
 chains shift on ``clk`` at 100 MHz with ``test_mode`` at 1, which clocks the
 ring domain from ``clk`` through the test clock mux, and ``scan_en`` at 1,
 which also opens every clock gate. Capture takes ``scan_en`` at 0 and
@@ -283,17 +292,19 @@ view's clock-to-output arcs carry none. ``make timing-model-check`` times a
 small top that holds the block as its view, under the block's port budgets,
 and compares every port's setup and hold slack with the routed block's own
 timing at the same corner. The model may be at most 2 ps more optimistic and
-at most 25 ps more pessimistic than the block. The largest difference seen was
-8.2 ps pessimistic at SS (800 MHz grade, run 25) and 7.9 ps pessimistic at
-FF (937.5 MHz grade, run 25).
+at most 25 ps more pessimistic than the block. In run 34 the model was at most
+0.8 ps optimistic in every level checked, and at most 8.0 ps pessimistic at SS
+and 5.0 ps at FF in the 800 MHz grade, 6.3 and 2.9 ps in the 937.5 MHz grade
+and 15.8 and 8.0 ps in ``sangli_mma-compact``. The views of
+``sangli_mma-937-compact`` were not checked against its block in run 34.
 
 The views leave out the paths inside the block, the crossings between ``clk``
 and ``ring_clk``, the bound on the reset pins (a setup arc cannot state it,
-so the model reads those pins about 230 ps optimistic at SS), clock-gating
-checks, the pulse widths of ``ring_clk`` in the shift mode and crosstalk.
-``scan_en`` and ``test_mode`` have no arcs, and the parent must hold them as
-each mode's constraints do. Every figure through a register-file macro rests
-on its typical view derated by 10% and is an estimate.
+so the model reads those pins 240 to 280 ps optimistic at SS in run 34),
+clock-gating checks, the pulse widths of ``ring_clk`` in the shift mode and
+crosstalk. ``scan_en`` and ``test_mode`` have no arcs, and the parent must
+hold them as each mode's constraints do. Every figure through a register-file
+macro rests on its typical view derated by 10% and is an estimate.
 
 Speed grades
 ------------
@@ -304,7 +315,8 @@ constraints: 800 MHz (``make``, views in ``build/handoff``) and 937.5 MHz
 names). The grades drop into the same chip floorplan with the same LEF
 abstract: ``make lef-compare`` holds each grade's LEF to the committed
 summary of the 800 MHz grade's outline, pins and layers
-(``doc/lef_abstract.txt``). What differs for the integrator:
+(``doc/lef_abstract.txt``). What differs for the integrator, with the figures
+of run 34:
 
 .. list-table::
    :header-rows: 1
@@ -328,19 +340,19 @@ summary of the 800 MHz grade's outline, pins and layers
      - from the grade's own build; the timing views carry the grade's clock
        tree and cells, and the SDC its period
    * - Mean clock insertion at SS, ``clk`` registers
-     - 256.3 to 263.9 ps (port groups of ``op``, ``wr`` and ``rd``)
-     - 270.1 to 280.5 ps
+     - 255.1 to 259.7 ps (port groups of ``op``, ``wr`` and ``rd``)
+     - 292.7 to 303.7 ps
    * - Power, sustained workload, SS
-     - 31.4 mW
-     - 33.3 mW
+     - 31.570 mW
+     - 33.805 mW
    * - Static IR drop from the block's pins, VDD / VSS
-     - 1.36% / 1.40%, within the block's share of 1.6% of the large
+     - 1.40% / 1.39%, within the block's share of 1.6% of the large
        outline's split
-     - 1.50% / 1.52%, within the same share; 1.58% / 1.59% with the macros
-       at 2.93 mW (an estimate, release 1.3's layout, run 33)
+     - 1.55% / 1.56%, within the same share. The drop with the macros at
+       2.93 mW was measured on release 1.3's layout only (see below).
 
 The 937.5 MHz grade's port registers, measured as in "Clocks and resets"
-(release 1.3, run 25; release 1.2's means in brackets):
+(release 1.7, run 34; release 1.2's means in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -354,33 +366,35 @@ The 937.5 MHz grade's port registers, measured as in "Clocks and resets"
    * - ``op_*``
      - ``clk``
      - 98
-     - 270.1 ps (273.4)
-     - 140.7 ps (137.6)
-     - -21.6 / +8.6 ps
+     - 292.7 ps (273.4)
+     - 151.7 ps (137.6)
+     - -12.6 / +7.3 ps
    * - ``wr_*``
      - ``clk``
      - 1,117
-     - 274.6 ps (273.7)
-     - 143.3 ps (139.2)
-     - -12.1 / +16.3 ps
+     - 300.4 ps (273.7)
+     - 155.1 ps (139.2)
+     - -14.4 / +11.0 ps
    * - ``rd_*``
      - ``clk``
      - 270
-     - 280.5 ps (274.9)
-     - 144.1 ps (146.8)
-     - -16.7 / +21.7 ps
+     - 303.7 ps (274.9)
+     - 159.8 ps (146.8)
+     - -14.1 / +15.7 ps
    * - ``ring_*``
      - ``ring_clk``
      - 25
-     - 64.0 ps (80.0)
-     - 33.1 ps (41.7)
-     - -0.3 / +0.3 ps
+     - 98.1 ps (80.0)
+     - 51.4 ps (41.7)
+     - -0.6 / +1.2 ps
 
-In the 937.5 MHz grade the register-file macros are clocked 9 to 34 ps ahead
-of the collectors that take their read data (the AB row 9 to 17 ps, the CD row
-26 to 34 ps, run 25), which the timing views already hold. In the 800 MHz grade
-they are clocked 78 to 125 ps after them. The chip's grid must serve the grade's higher current with the same
-joins as in "Supply".
+The means of ``op``, ``wr`` and ``rd`` lie outside the 10 ps window around
+release 1.2's that these notes hold, by +19.3, +26.7 and +28.8 ps at SS and
++14.1, +15.9 and +13.0 ps at FF, so a chip balanced to release 1.2 must be
+balanced again to this grade's means (see "Open items"). The ``ring`` group
+is 18.1 ps later at SS than release 1.2's, which its 5 ns port budgets absorb.
+The chip's grid must serve the grade's higher current with the same joins as
+in "Supply".
 
 Static IR split of the large outline. The requirements share the 2.5% limit
 between the levels of a hierarchy. Both large levels feed from one chip grid
@@ -388,13 +402,16 @@ in one floorplan, so they keep one split: at most 1.6% per rail in the block,
 each macro at 2.5 mW, and at most 0.9% in the chip's grid from the chip's
 supply to the block's pins. The block's share is held by a goal in each large
 level's sign-off configuration (``ir_drop_pct`` at most 1.6), which passed on
-both release builds (run 33): the 800 MHz grade drops 1.36% / 1.40% and the
-937.5 MHz grade 1.50% / 1.52%. With each macro at 2.93 mW (2.5 mW scaled by
+both levels in run 34: the 800 MHz grade drops 1.40% / 1.39% and the
+937.5 MHz grade 1.55% / 1.56%. With each macro at 2.93 mW (2.5 mW scaled by
 937.5/800, at the 937.5 MHz clock), release 1.3's layout of the 937.5 MHz
-grade drops 1.58% on VDD and 1.59% on VSS, at 36.715 mW (run 33), within the
-block's 1.6%, so the chip grid's 0.9% stands at that figure too. This is an
-estimate, since the macros carry no power data; the 800 MHz grade has no
-such study, since 2.93 mW belongs to the 937.5 MHz clock.
+grade dropped 1.58% on VDD and 1.59% on VSS, at 36.715 mW (run 33), within
+the block's 1.6%. That study was measured on release 1.3's layout and was not
+rerun on release 1.7's, which drops more at 2.5 mW a macro, so it does not
+show that the delivered layout keeps the block's 1.6% with the macros at
+2.93 mW. The figures are estimates, since the macros carry no power data. The
+800 MHz grade has no such study, because 2.93 mW belongs to the 937.5 MHz
+clock.
 
 Compact outline level
 ---------------------
@@ -405,7 +422,7 @@ netlist, clock, function, pins and port budgets on a smaller L of the same
 proportions, for a SIMD floorplan whose vector register file fits the smaller
 notch. It has its own LEF abstract (``make GRADE=compact lef-compare`` holds
 its LEF view to ``doc/lef_abstract_compact.txt``), its own chip floorplan and
-its own insertion figures. Release 1.4, run 28, unless another run is named.
+its own insertion figures. Release 1.7, run 34, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -436,18 +453,23 @@ its own insertion figures. Release 1.4, run 28, unless another run is named.
        ``VDD`` strap at x 99.712 to 100.256 µm straddles the inner corner's x
        and ends inside the L, so it has a pin on the south edge only.
    * - Mean insertion op, wr, rd, ring at SS
-     - 250.7, 254.3, 245.3, 76.2 ps (spread about each mean within -12.2 /
-       +13.9 ps)
+     - 253.4, 258.3, 255.5, 120.3 ps (spread about each mean within -11.3 /
+       +35.6 ps)
    * - The same at FF
-     - 125.8, 129.5, 126.0, 39.3 ps
+     - 130.0, 130.8, 130.5, 60.8 ps
+   * - Means against the level's reference (``doc/port_insertion_compact.csv``)
+     - +2.7, +4.0, +10.2, +44.1 ps at SS and +4.2, +1.3, +4.5, +21.5 ps at
+       FF. ``rd`` at SS and ``ring`` at both corners are outside the 10 ps
+       window (see "Open items").
    * - Power, sustained workload, SS
-     - 31.4 mW (31.375; cells 11.375 mW, macros 20 mW)
+     - 31.546 mW (cells 11.514 mW, macros 20.03 mW), 0.046 mW above the
+       level's target of 31.5 mW
    * - Static IR drop from the block's pins, VDD / VSS
      - 1.59% / 1.54%, within the block's share of 1.8% of the split that both
        compact levels keep (section "Fast compact level"); 0.7% is left to the
        chip grid
    * - Hold inside the block, both modes
-     - +10.2 ps at FF, +19.7 ps at TT, +24.0 ps at SS
+     - +9.6 ps at FF, +17.6 ps at TT, +24.1 ps at SS
 
 The CD row stands 10.1 µm under the result edge in the 66.96 µm east arm, so
 the joins on the result edge feed its straps as in the other grades, and the
@@ -466,7 +488,7 @@ share one LEF abstract (``make GRADE=937-compact lef-compare`` holds the
 level's LEF view to ``doc/lef_abstract_compact.txt``, 2,722 entries equal),
 so the box, notch, pins, layers and supply pins above hold for either, and a
 chip can take either speed grade into the same notch. What differs is timing,
-clock insertion and power. Release 1.5, run 31, unless another run is named.
+clock insertion and power. Release 1.7, run 34, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -479,68 +501,83 @@ clock insertion and power. Release 1.5, run 31, unless another run is named.
      - ``clk`` 1.0666 ns in func, 10 ns in shift; ``ring_clk`` 10 ns
      - ``clk`` 1.25 ns in func there
    * - Mean insertion op, wr, rd, ring at SS
-     - 302.2, 304.9, 300.0, 83.3 ps (spread about each mean within -13.2 /
-       +16.6 ps)
-     - +51.5, +50.6, +54.7, +7.1 ps
+     - 284.2, 284.0, 279.5, 90.6 ps (spread about each mean within -15.7 /
+       +18.5 ps)
+     - +30.8, +25.7, +24.0, -29.7 ps
    * - The same at FF
-     - 158.5, 153.6, 159.4, 44.3 ps
-     - +32.7, +24.1, +33.4, +5.0 ps
+     - 142.3, 143.3, 142.8, 47.4 ps
+     - +12.3, +12.5, +12.3, -13.4 ps
+   * - Means against the level's reference
+       (``doc/port_insertion_937_compact.csv``)
+     - -18.0, -20.9, -20.5, +7.3 ps at SS and -16.2, -10.3, -16.6, +3.1 ps
+       at FF. ``op``, ``wr`` and ``rd`` are outside the 10 ps window at both
+       corners (see "Open items").
+     - The levels have separate references.
    * - Power, sustained workload at 937.5 MHz, SS
-     - 33.5 mW (33.515; cells 13.515 mW, macros 20 mW); goal 33.6 mW
-     - +2.14 mW; 0.215 mW above the 33.3 mW that the level was aimed at
+     - 33.470 mW (cells 13.435 mW, macros 20.04 mW); goal 33.6 mW
+     - +1.92 mW; 0.17 mW above the 33.3 mW that the level was aimed at
    * - Static IR drop from the block's pins, VDD / VSS
-     - 1.70% / 1.64%
-     - +0.11 / +0.10 points
+     - 1.71% / 1.66%
+     - +0.12 / +0.12 points
    * - Hold inside the block, both modes
-     - +10.1 ps at FF, +19.1 ps at TT, +23.8 ps at SS
-     - -0.1 / -0.6 / -0.2 ps
+     - +10.2 ps at FF, +19.0 ps at TT, +26.2 ps at SS
+     - +0.5 / +1.4 / +2.1 ps
 
-The clock arrives about 51 to 55 ps later at the port registers at SS than in
-the compact 800 MHz level, so a chip that plans its notch for both speed
-grades takes each level's own timing views and insertion figures; the pins
-and their order are the same. The register-file macros are clocked ahead of
-the collectors that take their read data, 43 to 63 ps (AB row) and 33 to 71
-ps (CD row) in the flow's timing (run 30); in ``sangli_mma-compact`` they come
-83 to 116 ps after them.
+The clock arrives about 24 to 31 ps later at the ``clk`` port registers at SS
+than in the compact 800 MHz level, and about 30 ps earlier at the ``ring``
+registers. A chip that plans its notch for both speed grades therefore takes
+each level's own timing views and insertion figures. The pins and their order
+are the same.
 
 Static IR split of the compact outline. The requirements share the 2.5% limit
 between the levels of a hierarchy. Both compact levels feed from one chip
 grid in one floorplan, so they keep one split: at most 1.8% per rail in the
 block, each macro at 2.5 mW, and at most 0.7% in the chip's grid from the
 chip's supply to the block's pins. The block's share is held by a goal in
-each compact level's sign-off configuration (``ir_drop_pct`` at most 1.8);
-``sangli_mma-compact`` drops 1.59% / 1.54% and ``sangli_mma-937-compact``
-1.70% / 1.64%. With each macro at 2.93 mW (2.5 mW scaled by 937.5/800), the
-937.5 MHz level drops 1.83% on VDD and 1.77% on VSS, at 36.955 mW (run 32):
-VDD then stands 0.03 points over the block's 1.8%, so a chip whose macros
-draw that much keeps its grid's VDD drop to 0.67% for the sum to stay within
-2.5%. This is an estimate, since the macros carry no power data.
+each compact level's sign-off configuration (``ir_drop_pct`` at most 1.8),
+which passed on both levels in run 34: ``sangli_mma-compact`` drops 1.59% /
+1.54% and ``sangli_mma-937-compact`` 1.71% / 1.66%. With each macro at
+2.93 mW (2.5 mW scaled by 937.5/800), release 1.5's layout of the 937.5 MHz
+level dropped 1.83% on VDD and 1.77% on VSS, at 36.955 mW (run 32). VDD then
+stood 0.03 points over the block's 1.8%, so a chip whose macros draw that much
+had to keep its grid's VDD drop to 0.67% for the sum to stay within 2.5%. That
+study was measured on release 1.5's layout and was not rerun on release 1.7's,
+which drops more at 2.5 mW a macro, so the 0.67% is not established for the
+delivered layout. The figures are estimates, since the macros carry no power
+data.
 
 Open items
 ----------
 
-Both grades are signed off: the whole sign-off run of each from a clean
-checkout gave SIGNOFF PASS (release 1.3, run 25), and so did the release runs
-(run 26). The compact-outline level is signed off too: SIGNOFF PASS from a
-clean checkout (release 1.4, run 28) and in its release run (run 29), and
-so is the fast compact level: SIGNOFF PASS from a clean checkout (release
-1.5, run 31) and in its release run (run 32).
-Hold is at least 10 ps at every corner in both modes inside the block, in
-every level, so no input needs flat timing at the parent for hold. What
-stays with the parent:
+All four levels were built from one commit of release 1.7 and signed off in
+run 34. Hold is at least 9.6 ps at every corner in both modes inside the
+block, in every level (``sangli_mma-compact`` at FF), so no input needs flat
+timing at the parent for hold. What stays with the parent:
 
 * the supply joins on the notch edge (see "Supply");
 * the register-file macros, whose timing and power in these views are
   estimates from a typical view and 2.5 mW a macro;
-* for the fast compact level, the 14 windows of about 10 µm that hold layout
-  and were in none of sign-off's 40 drc draws (12 over the macros and their
-  halos, 2 on the strip of the L west of the notch; run 32), left to the
-  chip's drc of the whole die;
-* for the compact level, the 13 windows that hold layout and were in
-  none of sign-off's 40 drc draws (14:2, 15:2, 11:3, 14:3, 15:3, 15:4, 8:8, 10:8, 3:9, 7:9, 10:9, 7:10, 8:10: 11 over the
-  macros and their halos, 2 on the strip of the L west of the notch; run 33),
-  left to the chip's drc of the whole die;
-* for the two large levels, the drc draws go on: after 14 and 13
-  draws, 47 and 52 of their 246 windows that hold layout are
-  still unchecked (run 33); the windows left after their draws end will be
-  listed here.
+* the clock insertion of three levels, whose port groups' means lie outside
+  the 10 ps window around their references that these notes hold (run 34).
+  In ``sangli_mma-937`` the means of ``op``, ``wr`` and ``rd`` are off by
+  +19.3, +26.7 and +28.8 ps at SS and +14.1, +15.9 and +13.0 ps at FF. In
+  ``sangli_mma-compact`` the mean of ``rd`` is off by +10.2 ps at SS, and
+  that of ``ring`` by +44.1 ps at SS and +21.5 ps at FF. In
+  ``sangli_mma-937-compact`` the means of ``op``, ``wr`` and ``rd`` are off
+  by -18.0, -20.9 and -20.5 ps at SS and -16.2, -10.3 and -16.6 ps at FF.
+  The chip's clock must be balanced to the new means in "Speed grades" and in
+  the compact levels' sections. ``sangli_mma`` is within its window;
+* the power at SS on the sustained workload (run 34), which the chip's budget
+  must take: ``sangli_mma`` 31.570 mW and ``sangli_mma-937`` 33.805 mW, 0.16
+  and 0.53 mW above release 1.3's layouts, ``sangli_mma-compact`` 31.546 mW,
+  0.046 mW above its 31.5 mW target, and ``sangli_mma-937-compact``
+  33.470 mW, 0.17 mW above the 33.3 mW that it was aimed at;
+* the static IR drop with each macro at 2.93 mW, which was measured on
+  release 1.3's layout of ``sangli_mma-937`` (run 33) and release 1.5's of
+  ``sangli_mma-937-compact`` (run 32) and not rerun on release 1.7's layouts;
+* drc outside sign-off's default draw, which covered 59 of the 294 windows of
+  the large die and 41 of the 204 of the compact die on each release 1.7
+  layout (run 34). The remaining windows are left to the chip's drc of the
+  whole die. The draws recorded in run 33, and the windows that they left
+  unchecked, belong to the layouts of releases 1.3 to 1.5 and say nothing of
+  release 1.7's.
