@@ -133,7 +133,7 @@ The polarity of a cell's bit against ``scan_in`` is the number of ``!`` up
 to and including the cell, taken modulo 2. With no inverter on the chains,
 cell *k*, counted from 0 at ``scan_in``, holds the ``scan_in`` bit inverted
 *k* times. ``ScanInversion`` gives the polarity at ``scan_out``, which is
-the chain length modulo 2: 1 for a chain of 881 flip-flops, 0 for one of 880.
+the chain length modulo 2: 1 for a chain of 881 flip-flops, 0 for one of 882.
 
 Checks
 ------
