@@ -653,7 +653,7 @@ study. Each is answered by the runs named.
        off with ``--record``, released with every locked limit held and
        their own goals written again from the fixed layout, and drawn
        again; unchanged levels are shown byte for byte.
-     - Run 33: no draw failed with a rule item (67 draws, each with drc_violations 0), so no marker was read and no layout changed. The large levels' draws stopped at 14 and 13 when release 1.7 replaced every layout (run 34), whose levels have sign-off's default draw only.
+     - Run 33: no draw failed with a rule item (67 draws, each with drc_violations 0), so no marker was read and no layout changed. The large levels' draws reached 18 and 15 (run 34, every draw passed) and stopped there, since release 1.7 replaced every layout; release 1.7's levels have sign-off's default draw only.
      - open: release 1.7's layouts not drawn beyond the default draw
    * - D4
      - After a machine replacement no release build folder exists, and

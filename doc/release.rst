@@ -98,8 +98,8 @@ layout on the layouts of releases 1.3 to 1.5, and it gave the large outline
 its static IR split, held by goals (run 33). It changed no layout and was not
 completed: its draws stopped when release 1.7 replaced the layouts, and no
 release 1.6 commit was made. By then the compact level had its 40 draws and 161 of its 174 windows that
-hold layout, the 800 MHz grade 14 draws and 199 of 246 windows, and the
-937.5 MHz grade 13 draws and 194 of 246. Every draw passed.
+hold layout, the 800 MHz grade 18 draws and 202 of 246 windows, and the
+937.5 MHz grade 15 draws and 199 of 246 (runs 33 and 34). Every draw passed.
 
 Release 1.5
 -----------

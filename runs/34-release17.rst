@@ -230,6 +230,16 @@ CI: ``bash .ci/run`` on a clean clone of 707e2fc with an empty HOME passed 15
 of 15 steps in 50 minutes, beside four sign-off runs, the unit benches with
 the new tests among them.
 
+Drc draws of release 1.3's layouts (make drc-draws on a rebuild of 8832da5,
+equal to the hashes that run 31 recorded) went on beside the last runs: seeds
+9 to 12 of the 800 MHz grade and 8 and 9 of the 937.5 MHz grade passed, each
+with drc_violations 0 and its 59 windows, 988 to 1,003 s at 4 jobs. The
+levels now have 18 and 15 draws, which checked 202 and 199 of their 246
+windows that hold layout (runs/33-drc-sangli_mma.txt and
+runs/33-drc-sangli_mma-937.txt, generated again). Draws that were stopped
+before they ended, to leave the machine to the sign-off runs, left no
+record.
+
 Not run: drc beyond each level's default draw, the 2.93 mW macro study, the
 power report's comparison of the compact levels with their earlier releases,
 and the queued-MMA tests at LANES of 7, 9 and 10.
