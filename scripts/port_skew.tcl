@@ -38,35 +38,18 @@ if {$spef ne "" && ![file exists $spef]} {
 }
 puts "port skew: $def, constraints [file tail $sdc], corners SS and FF"
 
-# reference insertion of each group: every line of the file is read, and a line that
-# is neither a comment, the header nor four fields with a number stops the check
+# the port groups, the reference's reader and the measurement of the registers' insertion,
+# shared with the flow's insertion ECO (flow/eco_insertion.tcl)
+source [file join $project scripts port_groups.tcl]
+
+# reference insertion of each group (read_insertion_reference, scripts/port_groups.tcl)
 set reference {}
 if {$reference_file ne ""} {
   if {$reference_grade eq ""} {
     cannot_run "INSERTION_REFERENCE needs INSERTION_GRADE"
   }
-  if {[catch {open $reference_file} channel]} {
-    cannot_run "no reference $reference_file"
-  }
-  set number 0
-  foreach line [split [read $channel] \n] {
-    incr number
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#" || $line eq "grade,corner,group,mean_ps"} {
-      continue
-    }
-    set fields [split $line ,]
-    if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]} {
-      cannot_run "$reference_file:$number: unparsed line '$line'"
-    }
-    lassign $fields grade corner group mean
-    if {$grade eq $reference_grade} {
-      dict set reference "[string toupper $corner] $group" $mean
-    }
-  }
-  close $channel
-  if {![dict size $reference]} {
-    cannot_run "$reference_file holds no figure of grade $reference_grade"
+  if {[catch {read_insertion_reference $reference_file $reference_grade} reference]} {
+    cannot_run $reference
   }
   puts "insertion reference: $reference_file, grade $reference_grade, window $window ps"
 }
@@ -75,14 +58,6 @@ set compared {}
 # sign-off bar for ASAP7: 5% of the period or 30 ps, whichever is larger
 set share 0.05
 set floor_ps 30.0
-
-# groups of port registers, clocks and resets left out
-set groups {
-  op {op_valid op_data[*] op_ready}
-  wr {wr_valid wr_addr[*] wr_data[*] wr_ready}
-  rd {rd_ready rd_valid rd_data[*] rd_tag[*] rd_index[*]}
-  ring {ring_in ring_shift ring_update ring_out}
-}
 
 # the kit's Liberty and LEF repeat these warnings on every read
 foreach {tool id} {STA 1111 STA 1140 STA 1212 ORD 2056} {
@@ -161,58 +136,6 @@ if {$clocks eq "ideal"} {
   puts "clocks: propagated through the tree (the clk port's net has $clock_loads loads)"
 }
 puts "parasitics: [expr {$spef eq "" ? "none" : $spef}]"
-
-# The insertion delay of a register is taken where it captures, as the
-# target clock delay of its setup path. A launch register is reached through
-# its own data pins.
-proc capture_delays {ends registers} {
-  upvar $registers found
-  foreach end $ends {
-    if {[$end is_output_delay] || [$end is_unconstrained]} {
-      continue
-    }
-    set instance [get_full_name [get_cells -of_objects [$end pin]]]
-    dict set found $instance [list [expr {[$end target_clk_delay] * 1e12}] [get_name [$end target_clk]]]
-  }
-}
-
-# {instance {insertion_ps clock}} of the registers that the group's port paths end or start at
-proc port_registers {patterns corner} {
-  set found {}
-  set ports [get_ports $patterns]
-  set inputs [get_ports $ports -filter "direction == input"]
-  set outputs [get_ports $ports -filter "direction == output"]
-  set many [list -corner $corner -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
-
-  if {[llength $inputs]} {
-    capture_delays [find_timing_paths -from $inputs {*}$many] found
-  }
-
-  if {[llength $outputs]} {
-    set launch {}
-    set data {}
-    foreach start [get_fanin -to $outputs -startpoints_only -flat] {
-      if {[get_property $start is_port]} {
-        continue
-      }
-      set instance [get_cells -of_objects $start]
-      lappend launch [get_full_name $instance]
-      foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
-        if {![get_property $pin is_register_clock]} {
-          lappend data $pin
-        }
-      }
-    }
-    set reached {}
-    if {[llength $data]} {
-      capture_delays [find_timing_paths -to $data {*}$many] reached
-    }
-    foreach instance $launch {
-      dict set found $instance [expr {[dict exists $reached $instance] ? [dict get $reached $instance] : {}}]
-    }
-  }
-  return $found
-}
 
 set failures 0
 set checked 0
