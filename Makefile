@@ -111,14 +111,22 @@ $(ORFS_RESULTS)/3_place.def: $(BUILD)/stamps/place.sha $(BUILD)/synth/$(TOP).v
 	$(ORFS) place 2>&1 | tee $(BUILD)/place.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
 	test -f $@
 
-# clock tree and routing, the hold ECO of both modes on the routed database, the port paths
-# again one corner a session, then fill and the GDS; the routed database is timed in each
-# mode at each corner before and after the ECO (eco_before.txt, eco_after.txt)
+# clock tree and routing; each clock port's delay set on the routed database, so that the port
+# groups' mean insertion meets the level's reference (flow/eco_insertion.tcl, reported in
+# eco_insertion.log); the hold ECO of both modes, the port paths again one corner a session,
+# then fill and the GDS; the routed database is timed in each mode at each corner before and
+# after the hold ECO (eco_before.txt, eco_after.txt)
 ORFS_REPORTS := $(BUILD)/pnr/reports/asap7/$(TOP)/base
 ECO_HOLD_MARGIN ?= 12
 ECO_PORT_HOLD_MARGIN ?= 20
 ECO := ECO_PLATFORM=$(PLATFORM_OUT) ECO_RESULTS=$(ORFS_RESULTS) ECO_REPORTS=$(ORFS_REPORTS) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) DONT_USE_CELLS="$(DONT_USE)"
+# the insertion ECO leaves a clock whose groups are within INSERTION_BAND ps of the reference,
+# and stops the build when one is left over INSERTION_LIMIT ps off, the port skew check's window;
+# its chains hold up to three buffers of these cells, whose delays at SS and FF differ
+INSERTION := INSERTION_REFERENCE=$(INSERTION_REFERENCE) INSERTION_GRADE=$(GRADE) INSERTION_BAND=5 INSERTION_LIMIT=10 \
+	INSERTION_CHAIN=3 INSERTION_CELLS="BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+	BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL"
 define eco_report
 	status=0; for mode in func shift; do \
 		for corner in slow typical fast; do \
@@ -143,6 +151,9 @@ route: $(ORFS_RESULTS)/6_final.gds
 $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/3_place.def
 	$(ORFS) $(ORFS_KEEP) route 2>&1 | tee $(BUILD)/route.log | grep -E '^(Elapsed|Error|\[ERROR)|FAIL' || true
 	test -f $(ORFS_RESULTS)/5_route.odb
+	$(ECO) $(INSERTION) $(ROUTER) flow/eco_insertion.tcl > $(BUILD)/eco_insertion.log 2>&1 \
+		|| { tail -20 $(BUILD)/eco_insertion.log; exit 1; }
+	grep -E '^eco insertion: .*(routed|chosen|no chain|with its chain|off the reference)' $(BUILD)/eco_insertion.log
 	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route_before_eco.odb
 	$(call eco_report,5_route_before_eco,eco_before)
 	for mode in func shift; do \

@@ -1,0 +1,327 @@
+# Clock insertion at the ports, set on the routed database before the hold ECO. The chip
+# balances the block to each port group's mean clock insertion in the level's reference
+# (INSERTION_REFERENCE, grade INSERTION_GRADE), and the port skew check holds each mean within
+# 10 ps of it at SS and FF. The tree builder's insertion moves by tens of ps when the placement
+# changes, so no setting fixes it ahead of the tree: each level's tree is built early, and here
+# each clock port with a reference gets a delay ahead of its loads, a chain of one to
+# INSERTION_CHAIN buffers of INSERTION_CELLS, that brings its groups' means nearest their
+# reference at both corners. The groups' means are the port skew check's own (scripts/
+# port_skew.tcl), run on this database as extracted with the platform's rules; a chain's delay
+# is timed in this session.
+#
+# A clock whose groups all lie within INSERTION_BAND ps of the reference is left as it is, and
+# the database too when no clock needs a chain. A clock whose best chain leaves a group more
+# than INSERTION_LIMIT ps off, as a tree later than the reference does, stops the build.
+set here [file dirname [info script]]
+set platform $::env(ECO_PLATFORM)
+set results $::env(ECO_RESULTS)
+set reports $::env(ECO_REPORTS)
+set band $::env(INSERTION_BAND)
+set limit $::env(INSERTION_LIMIT)
+set chain_most $::env(INSERTION_CHAIN)
+set cells $::env(INSERTION_CELLS)
+source [file join [file dirname [info script]] .. scripts port_groups.tcl]
+set reference [read_insertion_reference $::env(INSERTION_REFERENCE) $::env(INSERTION_GRADE)]
+
+source $platform/liberty_suppressions.tcl
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+  foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${tag}_nldm_*]] {
+    read_liberty -corner $corner $library
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+}
+read_db $results/5_route.odb
+set block [ord::get_db_block]
+
+# functional mode, with scan_en held by the constraints, as the port skew check times it
+unset -nocomplain ::env(FLOW_SCAN_FREE)
+set ::clock_tree_built 1
+read_sdc constraints/sangli_mma.func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $reports/5_insertion.spef
+write_spef $spef
+read_spef $spef
+
+set lines {}
+proc report {line} {
+  global lines
+  lappend lines $line
+  puts "eco insertion: $line"
+}
+
+# Each group's clock and mean insertion per corner, {group {clock C ss MEAN ff MEAN}}, for the
+# groups that the reference holds, as the port skew check gives them on this database: the
+# check runs on a DEF and SPEF written here, in a session of its own, so the figures that the
+# chains are chosen by are the check's own. (This session's delays at FF read about 5 ps later
+# than the check's, whose session holds both corners; the references were measured by the check.)
+proc measure {tag} {
+  global reports platform spef reference here
+  set def $reports/5_insertion_$tag.def
+  write_def $def
+  write_spef $spef
+  set log $reports/5_insertion_$tag.log
+  set status [catch {exec env DESIGN_DEF=$def SPEF=$spef PLATFORM_DIR=$platform WORK=$reports/5_insertion_$tag \
+    INSERTION_REFERENCE=$::env(INSERTION_REFERENCE) INSERTION_GRADE=$::env(INSERTION_GRADE) \
+    timeout 1800 openroad -exit -no_init [file join $here .. scripts port_skew.tcl] >$log 2>@1}]
+  set means {}
+  set channel [open $log]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(PASS|FAIL) (SS|FF) (\w+) +(\S+) +\d+ registers} $line -> verdict corner group clock]} {
+      if {[string first , $clock] >= 0} {
+        utl::error FLW 945 "insertion: the $group group's registers are clocked by $clock"
+      }
+      dict set means $group clock $clock
+    } elseif {[regexp {^(PASS|FAIL) (SS|FF) (\w+) +insertion mean ([0-9.]+) ps against} $line -> verdict corner group mean]} {
+      dict set means $group [string tolower $corner] $mean
+    } elseif {[regexp {^port skew: cannot run} $line]} {
+      utl::error FLW 944 "insertion: the port skew check could not run, see $log"
+    }
+  }
+  close $channel
+  dict for {key was} $reference {
+    lassign $key corner group
+    if {![dict exists $means $group [string tolower $corner]] || ![dict exists $means $group clock]} {
+      utl::error FLW 944 "insertion: the port skew check gave no $corner mean of the $group group, see $log (exit status $status)"
+    }
+  }
+  return [dict filter $means script {group entry} {dict exists $entry ss}]
+}
+
+# largest distance from the reference of a clock's groups, with a shift per corner added
+proc worst {means clock shift_ss shift_ff} {
+  global reference
+  set most 0.0
+  dict for {group entry} $means {
+    if {[dict get $entry clock] ne $clock} {
+      continue
+    }
+    foreach corner {ss ff} shift [list $shift_ss $shift_ff] {
+      set off [expr {[dict get $entry $corner] + $shift - [dict get $reference "[string toupper $corner] $group"]}]
+      set most [expr {max($most, abs($off))}]
+    }
+  }
+  return $most
+}
+
+proc show {means clock what} {
+  global reference
+  dict for {group entry} $means {
+    if {[dict get $entry clock] ne $clock} {
+      continue
+    }
+    set parts {}
+    foreach corner {ss ff} {
+      set was [dict get $reference "[string toupper $corner] $group"]
+      lappend parts [format "%s %.1f ps (%+.1f)" [string toupper $corner] [dict get $entry $corner] \
+        [expr {[dict get $entry $corner] - $was}]]
+    }
+    report "$clock $what: $group [join $parts {, }]"
+  }
+}
+
+# a register clock pin of the clock, timed as a setup end, on which a chain's delay is read
+proc probe_delay {pin corner} {
+  set path [lindex [find_timing_paths -to [get_pins $pin] -corner $corner -path_delay max] 0]
+  return [expr {[$path target_clk_delay] * 1e12}]
+}
+
+# The chain goes between the clock port and every load of its net, at the port's first load.
+proc insert_chain {clock masters tag} {
+  global block
+  set port_net [[$block findBTerm $clock] getNet]
+  set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set feed $port_net
+  set made {}
+  set index 0
+  foreach master $masters {
+    set inst [odb::dbInst_create $block $master ${tag}_${clock}_$index]
+    set net [odb::dbNet_create $block ${tag}_${clock}_net_$index]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend made $inst $net
+    set feed $net
+    incr index
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  return [list $loads $made]
+}
+
+proc remove_chain {clock inserted} {
+  global block
+  lassign $inserted loads made
+  set port_net [[$block findBTerm $clock] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  foreach {inst net} $made {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+set means [measure routed]
+set clocks [lsort -unique [lmap {group entry} $means {dict get $entry clock}]]
+set masters {}
+foreach cell $cells {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 946 "insertion: no cell $cell (INSERTION_CELLS)"
+  }
+  lappend masters $master
+}
+
+# For each clock off by more than the band: the delay of each cell alone at the port, read on a
+# register of the clock at both corners, then every chain of up to INSERTION_CHAIN cells ranked
+# by the sum of its cells' delays, and the best few timed as chains.
+set chosen {}
+foreach clock $clocks {
+  show $means $clock "as routed"
+  set before [worst $means $clock 0 0]
+  if {$before <= $band} {
+    report [format "%s: every group within %.1f ps of the reference (band %.1f ps), no chain" $clock $before $band]
+    continue
+  }
+  set group [lindex [dict keys [dict filter $means script {group entry} {expr {[dict get $entry clock] eq $clock}}]] 0]
+  set inputs [get_ports [dict get $groups $group] -filter "direction == input"]
+  set probe [get_full_name [[lindex [find_timing_paths -from $inputs -corner ss -path_delay max] 0] pin]]
+  set base_ss [probe_delay $probe ss]
+  set base_ff [probe_delay $probe ff]
+  set single {}
+  foreach master $masters {
+    set inserted [insert_chain $clock [list $master] insertion_trial]
+    dict set single $master [list [expr {[probe_delay $probe ss] - $base_ss}] [expr {[probe_delay $probe ff] - $base_ff}]]
+    remove_chain $clock $inserted
+  }
+  # chains as sorted lists of cells, each ranked by its cells' summed delays
+  set chains [lmap master $masters {list $master}]
+  set last $chains
+  for {set length 2} {$length <= $chain_most} {incr length} {
+    set longer {}
+    foreach chain $last {
+      foreach master [lrange $masters [lsearch -exact $masters [lindex $chain end]] end] {
+        lappend longer [concat $chain [list $master]]
+      }
+    }
+    lappend chains {*}$longer
+    set last $longer
+  }
+  set ranked {}
+  foreach chain $chains {
+    set ss 0.0
+    set ff 0.0
+    foreach master $chain {
+      lassign [dict get $single $master] one_ss one_ff
+      set ss [expr {$ss + $one_ss}]
+      set ff [expr {$ff + $one_ff}]
+    }
+    lappend ranked [list [worst $means $clock $ss $ff] $chain]
+  }
+  set best [list $before {} 0.0 0.0]
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
+    set chain [lindex $entry 1]
+    set inserted [insert_chain $clock $chain insertion_trial]
+    set ss [expr {[probe_delay $probe ss] - $base_ss}]
+    set ff [expr {[probe_delay $probe ff] - $base_ff}]
+    remove_chain $clock $inserted
+    set off [worst $means $clock $ss $ff]
+    report [format "%s: chain %s adds %.1f ps at SS and %.1f ps at FF, worst group %.1f ps off" $clock \
+      [join [lmap master $chain {$master getName}] +] $ss $ff $off]
+    if {$off < [lindex $best 0]} {
+      set best [list $off $chain $ss $ff]
+    }
+  }
+  lassign $best off chain ss ff
+  if {![llength $chain]} {
+    report [format "%s: no chain brings the groups nearer than %.1f ps off as routed" $clock $before]
+    continue
+  }
+  report [format "%s: chain %s chosen, %.1f ps at SS and %.1f ps at FF" $clock \
+    [join [lmap master $chain {$master getName}] +] $ss $ff]
+  dict set chosen $clock $chain
+}
+
+if {![dict size $chosen]} {
+  foreach clock $clocks {
+    if {[worst $means $clock 0 0] > $limit} {
+      utl::error FLW 947 [format "insertion: %s is %.1f ps off its reference with no chain, over the limit of %.1f ps: the tree is later than the reference, and the level's tree settings must give an earlier one" \
+        $clock [worst $means $clock 0 0] $limit]
+    }
+  }
+  set channel [open $reports/5_insertion.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+  exit
+}
+
+# the chains placed and routed as the hold ECO does: fill out, only new cells move, their nets
+# and the ports' nets routed again
+set fill_masters [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    dict set fill_masters [$master getName] 1
+    odb::dbInst_destroy $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+set nets [dict create]
+dict for {clock chain} $chosen {
+  set port_net [[$block findBTerm $clock] getNet]
+  dict set nets [$port_net getName] $port_net
+  lassign [insert_chain $clock $chain insertion_delay] loads made
+  foreach {inst net} $made {
+    dict set nets [$net getName] $net
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+source [file join [file dirname [info script]] detail_route_pre.tcl]
+detailed_route -output_drc $reports/5_insertion_drc.rpt -droute_end_iter 64 -verbose 1
+source [file join [file dirname [info script]] detail_route_post.tcl]
+filler_placement [dict keys $fill_masters]
+global_connect
+check_placement
+
+# the result measured again on a new extraction
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set means [measure chained]
+foreach clock $clocks {
+  show $means $clock "with its chain"
+  set off [worst $means $clock 0 0]
+  report [format "%s: worst group %.1f ps off the reference" $clock $off]
+  if {$off > $limit} {
+    utl::error FLW 948 [format "insertion: %s is %.1f ps off its reference after its chain, over the limit of %.1f ps" $clock $off $limit]
+  }
+}
+set channel [open $reports/5_insertion.txt w]
+puts $channel [join $lines \n]
+close $channel
+write_db $results/5_route.odb
