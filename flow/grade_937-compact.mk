@@ -8,6 +8,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))compact_outline.mk
 # No trim of the rd group's clock: the level has no other level's insertion to meet, and
 # its own routed layout gives its reference (the file names its run).
 export CLOCK_TRIM_SINKS =
+
+# The tree builder's own sink clusters, not the large grade's 30 um: this level's default tree
+# comes 18 to 21 ps earlier than its reference at SS, and the port insertion ECO adds the rest.
+export CTS_ARGS =
 INSERTION_REFERENCE = doc/port_insertion_937_compact.csv
 
 # Repair keeps 40 ps of setup in the flow's own estimate, at the floorplan, after the tree

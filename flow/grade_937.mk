@@ -27,3 +27,9 @@ export CLOCK_TRIM_GATES = 3
 # u_bank_cd_0 is clocked through a BUFx10, which puts it about 26 ps ahead of its
 # collectors rather than 40 with the BUFx12f of the others.
 export MACRO_CLOCK_CELLS = u_bank_cd_0* BUFx10_ASAP7_75t_R
+
+# Sink clusters of the clock tree span at most 30 um, which gives an earlier tree than the
+# builder's own clusters: the port groups' mean insertion on the routed layout came within
+# 8.4 ps of release 1.2's at SS and FF, where the default tree was up to 28.8 ps later
+# (run 35). The port insertion ECO can only add delay, so the tree must not come out late.
+export CTS_ARGS = -sink_clustering_max_diameter 30

@@ -9,3 +9,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))compact_outline.mk
 # group's mean insertion to the level's own routed layout, not to release 1.2's (the file
 # names its run).
 INSERTION_REFERENCE = doc/port_insertion_compact.csv
+
+# Sink clusters of the clock tree span at most 30 um: the default tree put the rd group 10 ps
+# later than the level's reference at SS, and with 30 um clusters the port groups of clk came
+# within 7.7 ps of it (run 35). The port insertion ECO can only add delay, so the tree must
+# not come out late.
+export CTS_ARGS = -sink_clustering_max_diameter 30

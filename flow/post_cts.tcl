@@ -237,6 +237,88 @@ foreach name $trimmed {
   set_dont_touch [get_cells $name]
 }
 
+# A level may drive a small clock's registers from one buffer (CLOCK_ONE_BUFFER, clock port
+# names, with CLOCK_ONE_BUFFER_CELL): the tree that the builder made below the clock's root
+# gate (the port, or the gate or mux that it feeds) is taken out, and one buffer beside the root
+# drives every register of the clock. On the compact outline the ring clock's 25 registers lie
+# 55 um from the ring clock mux, and the builder's tree put a BUFx3 halfway, which made the
+# ring group 43 ps later than the level's reference at SS (run 35). The port's insertion ECO
+# (flow/eco_insertion.tcl) then sets the clock's delay.
+proc tree_below {net parity} {
+  set cells {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master] && [string match clkbuf_* [$inst getName]]} {
+      lappend cells $inst
+      set next [expr {[regexp {^(INV|CKINV)} $master] ? !$parity : $parity}]
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lassign [tree_below [$out getNet] $next] more_cells more_sinks
+          lappend cells {*}$more_cells
+          lappend sinks {*}$more_sinks
+        }
+      }
+    } else {
+      lappend sinks [list $iterm $parity]
+    }
+  }
+  return [list $cells $sinks]
+}
+set one_buffer [expr {[info exists ::env(CLOCK_ONE_BUFFER)] ? $::env(CLOCK_ONE_BUFFER) : ""}]
+foreach clock $one_buffer {
+  set master [[ord::get_db] findMaster $::env(CLOCK_ONE_BUFFER_CELL)]
+  if {$master eq "NULL"} {
+    utl::error FLW 966 "post cts: no cell $::env(CLOCK_ONE_BUFFER_CELL) (CLOCK_ONE_BUFFER_CELL)"
+  }
+  # the root net: the port's, or the output of the single gate that the port feeds
+  set root [[$block findBTerm $clock] getNet]
+  set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && ![string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} {
+    set gate [[lindex $loads 0] getInst]
+    set root [[lindex [lmap out [$gate getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
+  } else {
+    set gate ""
+  }
+  lassign [tree_below $root 0] cells sinks
+  if {![llength $cells]} {
+    utl::error FLW 967 "post cts: $clock has no tree below [$root getName] (CLOCK_ONE_BUFFER)"
+  }
+  foreach sink $sinks {
+    lassign $sink iterm parity
+    if {$parity} {
+      utl::error FLW 968 "post cts: [[$iterm getInst] getName] is clocked by an inverted $clock (CLOCK_ONE_BUFFER)"
+    }
+  }
+  lassign [[expr {$gate ne "" ? $gate : [lindex $cells 0]}] getLocation] x y
+  foreach inst $cells {
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set net [$out getNet]
+        $out disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  set buffer [odb::dbInst_create $block $master clock_one_buffer_$clock]
+  set net [odb::dbNet_create $block clock_one_net_$clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  foreach sink $sinks {
+    [lindex $sink 0] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells [$buffer getName]]
+  puts "post cts: $clock, [llength $sinks] sinks driven by [$buffer getName] ([$master getName]) beside [expr {$gate ne "" ? [$gate getName] : "the port"}], [llength $cells] tree cells taken out"
+}
+
 # The SDC is read again once the tree stands, so that the port budgets count from the mean
 # clock arrival at the registers.
 set ::clock_tree_built 1
