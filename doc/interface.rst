@@ -282,9 +282,10 @@ Throughput
 With all eight lanes enabled, a tile takes 264 cycles, and back-to-back MMAs on
 different contexts follow each other at 264 cycles, provided their operands have
 been written and their ops taken early enough. With ``L`` lanes enabled a tile
-takes 24·⌈16·⌈16/L⌉/3⌉ cycles. A READ takes at least 128 cycles and runs in
-parallel with MMAs on other contexts. The latency from an MMA being taken to its
-last element being written back is not specified beyond this.
+takes 24·⌈16·⌈16/L⌉/3⌉ cycles. Back-to-back MMAs follow each other at that time,
+or every 269 cycles with nine or ten lanes enabled. A READ takes at least 128
+cycles and runs in parallel with MMAs on other contexts. The latency from an MMA
+being taken to its last element being written back is not specified beyond this.
 
 Status
 ------

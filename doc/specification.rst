@@ -310,11 +310,12 @@ At eight lanes a tile is 4,096 products in 264 cycles, 15.5 a cycle against a
 peak of 16.
 
 The engine holds a current and a next MMA. The next MMA's collectors are filled
-during the current one's last groups. At eight lanes its first group follows
-the current one's last group directly, so the pipeline drains under the next
-tile and 264 cycles is the sustained interval. A group starts only when its A
-rows, its B columns and its C values are all present, and otherwise waits at
-the group boundary. Once started, a group runs its 24 cycles without a stall.
+during the current one's last groups. With up to eight lanes enabled, its first
+group follows the current one's last group directly, so the pipeline drains
+under the next tile and back-to-back MMAs follow each other at the tile time,
+264 cycles at eight lanes. A group starts only when its A rows, its B columns
+and its C values are all present, and otherwise waits at the group boundary.
+Once started, a group runs its 24 cycles without a stall.
 
 Effective lane mask
 ~~~~~~~~~~~~~~~~~~~
