@@ -123,9 +123,25 @@ proc show {means clock what} {
   }
 }
 
-# a register clock pin of the clock, timed as a setup end, on which a chain's delay is read
-proc probe_delay {pin corner} {
-  set path [lindex [find_timing_paths -to [get_pins $pin] -corner $corner -path_delay max] 0]
+# A chain's delay is read as the capture clock delay of one path from the group's inputs to a
+# register, as the port skew check reads a register's insertion. A path from another clock's
+# register, or to one of another clock, would not do: the crossings are timed without clock
+# latency.
+proc probe_path {patterns clock} {
+  set inputs [get_ports $patterns -filter "direction == input"]
+  foreach path [find_timing_paths -from $inputs -corner ss -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    if {![$path is_output_delay] && ![$path is_unconstrained] && [get_name [$path target_clk]] eq $clock} {
+      return [list $inputs [$path pin]]
+    }
+  }
+  utl::error FLW 944 "insertion: no path from [lindex $patterns 0] ends at a register of $clock"
+}
+proc probe_delay {probe corner} {
+  lassign $probe inputs pin
+  set path [lindex [find_timing_paths -from $inputs -to $pin -corner $corner -path_delay max] 0]
+  if {$path eq ""} {
+    utl::error FLW 944 "insertion: the probe path to [get_full_name $pin] is gone"
+  }
   return [expr {[$path target_clk_delay] * 1e12}]
 }
 
@@ -194,8 +210,7 @@ foreach clock $clocks {
     continue
   }
   set group [lindex [dict keys [dict filter $means script {group entry} {expr {[dict get $entry clock] eq $clock}}]] 0]
-  set inputs [get_ports [dict get $groups $group] -filter "direction == input"]
-  set probe [get_full_name [[lindex [find_timing_paths -from $inputs -corner ss -path_delay max] 0] pin]]
+  set probe [probe_path [dict get $groups $group] $clock]
   set base_ss [probe_delay $probe ss]
   set base_ff [probe_delay $probe ff]
   set single {}
