@@ -39,9 +39,10 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 # is compared with one abstract, written from the compact level's record build (run 28).
 LEF_REFERENCE = doc/lef_abstract_compact.txt
 
-# The ring clock's registers are driven by one BUFx16f beside the ring clock mux (flow/
-# post_cts.tcl), in place of the tree builder's tree, which put a BUFx3 on the 55 um between
-# them and made the ring group 43 ps later than the compact level's reference at SS (run 35).
-# The ring clock's port delay is then set on the routed database (flow/eco_insertion.tcl).
+# The ring clock's registers are driven by one BUFx16f at their centre, fed from the ring
+# clock mux (flow/post_cts.tcl), in place of the tree builder's tree, which put a BUFx3 on the
+# 55 um between them and made the ring group 43 ps later than the compact level's reference at
+# SS (run 35). The ring clock's port delay is then set on the routed database
+# (flow/eco_insertion.tcl).
 export CLOCK_ONE_BUFFER = ring_clk
 export CLOCK_ONE_BUFFER_CELL = BUFx16f_ASAP7_75t_R

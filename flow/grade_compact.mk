@@ -15,8 +15,3 @@ INSERTION_REFERENCE = doc/port_insertion_compact.csv
 # within 7.7 ps of it (run 35). The port insertion ECO can only add delay, so the tree must
 # not come out late.
 export CTS_ARGS = -sink_clustering_max_diameter 30
-
-# The ring clock's one buffer is a BUFx10 on this level: beside the mux, a BUFx16f put the ring
-# group 10.0 ps earlier than the level's reference at SS and 0.9 ps later at FF (run 35), and
-# a delay at the port, which adds about twice as much at SS as at FF, could not centre both.
-export CLOCK_ONE_BUFFER_CELL = BUFx10_ASAP7_75t_R

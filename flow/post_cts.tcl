@@ -239,11 +239,13 @@ foreach name $trimmed {
 
 # A level may drive a small clock's registers from one buffer (CLOCK_ONE_BUFFER, clock port
 # names, with CLOCK_ONE_BUFFER_CELL): the tree that the builder made below the clock's root
-# gate (the port, or the gate or mux that it feeds) is taken out, and one buffer beside the root
-# drives every register of the clock. On the compact outline the ring clock's 25 registers lie
-# 55 um from the ring clock mux, and the builder's tree put a BUFx3 halfway, which made the
-# ring group 43 ps later than the level's reference at SS (run 35). The port's insertion ECO
-# (flow/eco_insertion.tcl) then sets the clock's delay.
+# gate (the port, or the gate or mux that it feeds) is taken out, and one buffer at the centre
+# of the clock's registers drives them all. On the compact outline the ring clock's 25
+# registers lie 55 um from the ring clock mux, and the builder's tree put a BUFx3 halfway,
+# which made the ring group 43 ps later than the level's reference at SS (run 35). A buffer
+# beside the mux instead left the farthest clock pins at 67.6 ps of slew at TT, over
+# sign-off's 60 ps (run 35). The port's insertion ECO (flow/eco_insertion.tcl) then sets the
+# clock's delay.
 proc tree_below {net parity} {
   set cells {}
   set sinks {}
@@ -294,7 +296,17 @@ foreach clock $one_buffer {
       utl::error FLW 968 "post cts: [[$iterm getInst] getName] is clocked by an inverted $clock (CLOCK_ONE_BUFFER)"
     }
   }
-  lassign [[expr {$gate ne "" ? $gate : [lindex $cells 0]}] getLocation] x y
+  # the buffer stands at the registers' centre, so that its short wires keep the clock pins'
+  # slew sharp, and the root gate drives the long wire to it
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [[[lindex $sink 0] getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
   foreach inst $cells {
     foreach out [$inst getITerms] {
       if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -316,7 +328,7 @@ foreach clock $one_buffer {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set_dont_touch [get_cells [$buffer getName]]
-  puts "post cts: $clock, [llength $sinks] sinks driven by [$buffer getName] ([$master getName]) beside [expr {$gate ne "" ? [$gate getName] : "the port"}], [llength $cells] tree cells taken out"
+  puts "post cts: $clock, [llength $sinks] sinks driven by [$buffer getName] ([$master getName]) at their centre, fed from [$root getName], [llength $cells] tree cells taken out"
 }
 
 # The SDC is read again once the tree stands, so that the port budgets count from the mean
