@@ -42,3 +42,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 34-release17,8fda6af,signoff --record (sangli_mma-937),+52.0,0,+10.3,0,0,8999.7,51119,"every check but the power goal (33.805 of 33.3 mW), goal set to 33.9 mW; IR 1.56% of the 1.6% share; own port skew fails: op, wr, rd +19.3, +26.7, +28.8 ps at SS against release 1.2's (window 10 ps), 802 clock buffers against release 1.3's 678"
 34-release17,8fda6af,signoff --record (sangli_mma-compact),+81.8,0,+9.6,0,0,8994.2,51567,"every check but the power goal (31.546 of 31.4 mW), goal set to 31.6 mW, target 31.5 mW missed by 0.046 mW; 70.3% of the L; own port skew fails: rd +10.2 ps and ring +44.1 ps at SS against the level's reference"
 34-release17,8fda6af,signoff --record (sangli_mma-937-compact),+64.1,0,+10.2,0,0,8973.5,51161,"SIGNOFF PASS, 33.470 mW of its 33.6 mW goal (aimed at 33.3); IR 1.71% of the 1.8% share; 70.6% of the L; own port skew fails: op, wr, rd -18.0, -20.9, -20.5 ps at SS against the level's reference"
+35-insertion,ff62d0d,signoff --record (sangli_mma-937),+44.9,0,+10.3,0,0,9030.6,51822,"SIGNOFF PASS, 28 checks; 33.850 mW of its 33.9 mW goal; IR 1.57% of the 1.6% share; own port skew passes: op, wr, rd +2.4, -8.4, +7.4 ps at SS and +4.4, -3.4, +0.9 ps at FF against release 1.2's, sink clusters of at most 30 um, no chain at the clock port"
+35-insertion,c3b36bc,signoff --record (sangli_mma-compact),+54.6,0,+10.2,0,0,9009.5,51627,"SIGNOFF FAIL: clocks, 35 ring clock pins over the 60 ps slew limit at TT (67.6 ps at u_ring_reset.stage1) with the ring clock's one BUFx10 beside the mux; own port skew passed (ring -6.5 ps at SS); 31.269 mW; the layout was replaced"
+35-insertion,a35def1,route (sangli_mma-compact),,,,,,,,"stopped by the insertion step: clk 11.1 ps off (op at SS) with no chain, ring +14.3 ps at SS, with the ring clock's one BUFx16f at its registers' centre; the level keeps its release 1.7 layout"
+35-insertion,a35def1,signoff --record (sangli_mma-937-compact),+47.9,0,+10.3,0,0,9009.3,51446,"SIGNOFF PASS, 28 checks; 33.510 mW of its 33.6 mW goal; IR 1.74% of the 1.8% share; own port skew passes: op, wr, rd, ring +5.5, +4.9, +3.7, +1.7 ps at SS against the level's reference, two BUFx4f ahead of the clk tree"
