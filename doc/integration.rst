@@ -110,13 +110,20 @@ registers, which the parent's clock must allow for. The project's own skew
 check measures these insertions from the clock pin to the registers' clock
 pins, and holds each group's mean within 10 ps of the level's reference at SS
 and FF. The reference of both large grades is release 1.2's means of the
-``clk`` groups (``doc/port_insertion.csv``), to which the chip is balanced. On
-the routed block of the 800 MHz grade (release 1.7, run 34) every ``clk``
-group is within that window, and the ``ring`` group, which that reference does
-not list, is within 2 ps of release 1.2's, so a chip balanced to release 1.2
-needs no change for this grade. The 937.5 MHz grade and both compact levels are
-outside their windows (see "Speed grades", the compact levels' sections and
-"Open items").
+``clk`` groups (``doc/port_insertion.csv``), to which the chip is balanced. Three
+levels' groups are within their window: the 800 MHz grade's on its release 1.7
+layout (run 34), where the ``ring`` group, which that reference does not list,
+is within 2 ps of release 1.2's, and the 937.5 MHz grade's and the fast compact
+level's on their release 1.8 layouts (run 35; see "Speed grades" and "Fast
+compact level"). A chip balanced to these references needs no change for
+them. The compact level's release 1.7 layout misses its window (see its
+section and "Open items"). The flow sets each clock
+port's delay on the routed layout so that the means stay in their windows
+whatever the clock tree's depth. The FF means are the check's, which times
+both corners in one session; a session with the FF corner alone, as sign-off
+times a corner, read the ``op`` group of release 1.7's fast compact layout
+5.7 ps later (run 35). The references were measured the same way, so the
+comparison holds like with like.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +323,7 @@ names). The grades drop into the same chip floorplan with the same LEF
 abstract: ``make lef-compare`` holds each grade's LEF to the committed
 summary of the 800 MHz grade's outline, pins and layers
 (``doc/lef_abstract.txt``). What differs for the integrator, with the figures
-of run 34:
+of run 34 for the 800 MHz grade and run 35 for the 937.5 MHz grade:
 
 .. list-table::
    :header-rows: 1
@@ -341,18 +348,18 @@ of run 34:
        tree and cells, and the SDC its period
    * - Mean clock insertion at SS, ``clk`` registers
      - 255.1 to 259.7 ps (port groups of ``op``, ``wr`` and ``rd``)
-     - 292.7 to 303.7 ps
+     - 265.3 to 282.3 ps (release 1.8, run 35)
    * - Power, sustained workload, SS
      - 31.570 mW
-     - 33.805 mW
+     - 33.850 mW (run 35)
    * - Static IR drop from the block's pins, VDD / VSS
      - 1.40% / 1.39%, within the block's share of 1.6% of the large
        outline's split
-     - 1.55% / 1.56%, within the same share. The drop with the macros at
+     - 1.57% / 1.56% (run 35), within the same share. The drop with the macros at
        2.93 mW was measured on release 1.3's layout only (see below).
 
 The 937.5 MHz grade's port registers, measured as in "Clocks and resets"
-(release 1.7, run 34; release 1.2's means in brackets):
+(release 1.8, run 35; release 1.2's means in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -366,33 +373,33 @@ The 937.5 MHz grade's port registers, measured as in "Clocks and resets"
    * - ``op_*``
      - ``clk``
      - 98
-     - 292.7 ps (273.4)
-     - 151.7 ps (137.6)
-     - -12.6 / +7.3 ps
+     - 275.8 ps (273.4)
+     - 142.0 ps (137.6)
+     - -21.7 / +6.2 ps
    * - ``wr_*``
      - ``clk``
      - 1,117
-     - 300.4 ps (273.7)
-     - 155.1 ps (139.2)
-     - -14.4 / +11.0 ps
+     - 265.3 ps (273.7)
+     - 135.8 ps (139.2)
+     - -17.3 / +17.8 ps
    * - ``rd_*``
      - ``clk``
      - 270
-     - 303.7 ps (274.9)
-     - 159.8 ps (146.8)
-     - -14.1 / +15.7 ps
+     - 282.3 ps (274.9)
+     - 147.7 ps (146.8)
+     - -15.2 / +12.0 ps
    * - ``ring_*``
      - ``ring_clk``
      - 25
-     - 98.1 ps (80.0)
-     - 51.4 ps (41.7)
-     - -0.6 / +1.2 ps
+     - 117.0 ps (80.0)
+     - 60.0 ps (41.7)
+     - -0.7 / +0.8 ps
 
-The means of ``op``, ``wr`` and ``rd`` lie outside the 10 ps window around
-release 1.2's that these notes hold, by +19.3, +26.7 and +28.8 ps at SS and
-+14.1, +15.9 and +13.0 ps at FF, so a chip balanced to release 1.2 must be
-balanced again to this grade's means (see "Open items"). The ``ring`` group
-is 18.1 ps later at SS than release 1.2's, which its 5 ns port budgets absorb.
+The means of ``op``, ``wr`` and ``rd`` lie within the 10 ps window around
+release 1.2's that these notes hold, at +2.4, -8.4 and +7.4 ps at SS and
++4.4, -3.4 and +0.9 ps at FF, so a chip balanced to release 1.2 needs no
+change for this grade. The ``ring`` group, which the reference does not list,
+is 37.0 ps later at SS than release 1.2's, which its 5 ns port budgets absorb.
 The chip's grid must serve the grade's higher current with the same joins as
 in "Supply".
 
@@ -402,12 +409,12 @@ in one floorplan, so they keep one split: at most 1.6% per rail in the block,
 each macro at 2.5 mW, and at most 0.9% in the chip's grid from the chip's
 supply to the block's pins. The block's share is held by a goal in each large
 level's sign-off configuration (``ir_drop_pct`` at most 1.6), which passed on
-both levels in run 34: the 800 MHz grade drops 1.40% / 1.39% and the
-937.5 MHz grade 1.55% / 1.56%. With each macro at 2.93 mW (2.5 mW scaled by
+both levels: the 800 MHz grade drops 1.40% / 1.39% (run 34) and the
+937.5 MHz grade 1.57% / 1.56% (run 35). With each macro at 2.93 mW (2.5 mW scaled by
 937.5/800, at the 937.5 MHz clock), release 1.3's layout of the 937.5 MHz
 grade dropped 1.58% on VDD and 1.59% on VSS, at 36.715 mW (run 33), within
 the block's 1.6%. That study was measured on release 1.3's layout and was not
-rerun on release 1.7's, which drops more at 2.5 mW a macro, so it does not
+rerun on release 1.7's or 1.8's, which drop more at 2.5 mW a macro, so it does not
 show that the delivered layout keeps the block's 1.6% with the macros at
 2.93 mW. The figures are estimates, since the macros carry no power data. The
 800 MHz grade has no such study, because 2.93 mW belongs to the 937.5 MHz
@@ -488,7 +495,8 @@ share one LEF abstract (``make GRADE=937-compact lef-compare`` holds the
 level's LEF view to ``doc/lef_abstract_compact.txt``, 2,722 entries equal),
 so the box, notch, pins, layers and supply pins above hold for either, and a
 chip can take either speed grade into the same notch. What differs is timing,
-clock insertion and power. Release 1.7, run 34, unless another run is named.
+clock insertion and power. Release 1.8, run 35, unless another run is named;
+the compact level's figures are release 1.7's (run 34).
 
 .. list-table::
    :header-rows: 1
@@ -501,31 +509,30 @@ clock insertion and power. Release 1.7, run 34, unless another run is named.
      - ``clk`` 1.0666 ns in func, 10 ns in shift; ``ring_clk`` 10 ns
      - ``clk`` 1.25 ns in func there
    * - Mean insertion op, wr, rd, ring at SS
-     - 284.2, 284.0, 279.5, 90.6 ps (spread about each mean within -15.7 /
-       +18.5 ps)
-     - +30.8, +25.7, +24.0, -29.7 ps
+     - 307.7, 309.8, 303.7, 85.0 ps
+     - +54.3, +51.5, +48.2, -35.3 ps
    * - The same at FF
-     - 142.3, 143.3, 142.8, 47.4 ps
-     - +12.3, +12.5, +12.3, -13.4 ps
+     - 157.2, 159.4, 158.1, 44.9 ps
+     - +27.2, +28.6, +27.6, -15.9 ps
    * - Means against the level's reference
        (``doc/port_insertion_937_compact.csv``)
-     - -18.0, -20.9, -20.5, +7.3 ps at SS and -16.2, -10.3, -16.6, +3.1 ps
-       at FF. ``op``, ``wr`` and ``rd`` are outside the 10 ps window at both
-       corners (see "Open items").
+     - +5.5, +4.9, +3.7, +1.7 ps at SS and -1.3, +5.8, -1.3, +0.6 ps at FF,
+       within the 10 ps window. The flow put two buffers ahead of the ``clk``
+       port's tree and none at ``ring_clk``.
      - The levels have separate references.
    * - Power, sustained workload at 937.5 MHz, SS
-     - 33.470 mW (cells 13.435 mW, macros 20.04 mW); goal 33.6 mW
-     - +1.92 mW; 0.17 mW above the 33.3 mW that the level was aimed at
+     - 33.510 mW (cells 13.476 mW, macros 20.03 mW); goal 33.6 mW
+     - +1.96 mW; the level was aimed at 33.3 mW
    * - Static IR drop from the block's pins, VDD / VSS
-     - 1.71% / 1.66%
-     - +0.12 / +0.12 points
+     - 1.74% / 1.66%
+     - +0.15 / +0.12 points
    * - Hold inside the block, both modes
-     - +10.2 ps at FF, +19.0 ps at TT, +26.2 ps at SS
-     - +0.5 / +1.4 / +2.1 ps
+     - +10.3 ps at FF, +19.8 ps at TT, +28.1 ps at SS
+     - +0.7 / +2.2 / +4.0 ps
 
-The clock arrives about 24 to 31 ps later at the ``clk`` port registers at SS
-than in the compact 800 MHz level, and about 30 ps earlier at the ``ring``
-registers. A chip that plans its notch for both speed grades therefore takes
+The clock arrives about 48 to 54 ps later at the ``clk`` port registers at SS
+than in the compact 800 MHz level's release 1.7 layout, and about 35 ps
+earlier at the ``ring`` registers. A chip that plans its notch for both speed grades therefore takes
 each level's own timing views and insertion figures. The pins and their order
 are the same.
 
@@ -535,13 +542,13 @@ grid in one floorplan, so they keep one split: at most 1.8% per rail in the
 block, each macro at 2.5 mW, and at most 0.7% in the chip's grid from the
 chip's supply to the block's pins. The block's share is held by a goal in
 each compact level's sign-off configuration (``ir_drop_pct`` at most 1.8),
-which passed on both levels in run 34: ``sangli_mma-compact`` drops 1.59% /
-1.54% and ``sangli_mma-937-compact`` 1.71% / 1.66%. With each macro at
+which passed on both levels: ``sangli_mma-compact`` drops 1.59% / 1.54%
+(run 34) and ``sangli_mma-937-compact`` 1.74% / 1.66% (run 35). With each macro at
 2.93 mW (2.5 mW scaled by 937.5/800), release 1.5's layout of the 937.5 MHz
 level dropped 1.83% on VDD and 1.77% on VSS, at 36.955 mW (run 32). VDD then
 stood 0.03 points over the block's 1.8%, so a chip whose macros draw that much
 had to keep its grid's VDD drop to 0.67% for the sum to stay within 2.5%. That
-study was measured on release 1.5's layout and was not rerun on release 1.7's,
+study was measured on release 1.5's layout and was not rerun on later ones,
 which drops more at 2.5 mW a macro, so the 0.67% is not established for the
 delivered layout. The figures are estimates, since the macros carry no power
 data.
@@ -549,35 +556,36 @@ data.
 Open items
 ----------
 
-All four levels were built from one commit of release 1.7 and signed off in
-run 34. Hold is at least 9.6 ps at every corner in both modes inside the
+``sangli_mma`` and ``sangli_mma-compact`` are release 1.7's layouts, signed
+off in run 34; ``sangli_mma-937`` and ``sangli_mma-937-compact`` were built
+again for release 1.8 and signed off in run 35. Hold is at least 9.6 ps at every corner in both modes inside the
 block, in every level (``sangli_mma-compact`` at FF), so no input needs flat
 timing at the parent for hold. What stays with the parent:
 
 * the supply joins on the notch edge (see "Supply");
 * the register-file macros, whose timing and power in these views are
   estimates from a typical view and 2.5 mW a macro;
-* the clock insertion of three levels, whose port groups' means lie outside
-  the 10 ps window around their references that these notes hold (run 34).
-  In ``sangli_mma-937`` the means of ``op``, ``wr`` and ``rd`` are off by
-  +19.3, +26.7 and +28.8 ps at SS and +14.1, +15.9 and +13.0 ps at FF. In
-  ``sangli_mma-compact`` the mean of ``rd`` is off by +10.2 ps at SS, and
-  that of ``ring`` by +44.1 ps at SS and +21.5 ps at FF. In
-  ``sangli_mma-937-compact`` the means of ``op``, ``wr`` and ``rd`` are off
-  by -18.0, -20.9 and -20.5 ps at SS and -16.2, -10.3 and -16.6 ps at FF.
-  The chip's clock must be balanced to the new means in "Speed grades" and in
-  the compact levels' sections. ``sangli_mma`` is within its window;
-* the power at SS on the sustained workload (run 34), which the chip's budget
-  must take: ``sangli_mma`` 31.570 mW and ``sangli_mma-937`` 33.805 mW, 0.16
-  and 0.53 mW above release 1.3's layouts, ``sangli_mma-compact`` 31.546 mW,
-  0.046 mW above its 31.5 mW target, and ``sangli_mma-937-compact``
-  33.470 mW, 0.17 mW above the 33.3 mW that it was aimed at;
+* the clock insertion of ``sangli_mma-compact``, whose ``rd`` group's mean is
+  off its reference by +10.2 ps at SS and the ``ring`` group's by +44.1 ps at
+  SS and +21.5 ps at FF (run 34). The chip's clock must be balanced to the
+  means in "Compact outline level". Run 35's two builds of the level did not
+  close (one broke the ring clock's slew limit, the other left ``clk`` 11.1 ps
+  and the ring 14.3 ps late);
+* the FF clock insertion, which the port skew check reads with both corners
+  in one session, about 5 ps earlier than a session of the FF corner alone
+  (run 35; see "Clocks and resets");
+* the power at SS on the sustained workload, which the chip's budget must
+  take: ``sangli_mma`` 31.570 mW (run 34) and ``sangli_mma-937`` 33.850 mW
+  (run 35), 0.16 and 0.58 mW above release 1.3's layouts,
+  ``sangli_mma-compact`` 31.546 mW (run 34), 0.046 mW above its 31.5 mW
+  target, and ``sangli_mma-937-compact`` 33.510 mW (run 35), against the
+  33.3 mW that it was aimed at;
 * the static IR drop with each macro at 2.93 mW, which was measured on
   release 1.3's layout of ``sangli_mma-937`` (run 33) and release 1.5's of
-  ``sangli_mma-937-compact`` (run 32) and not rerun on release 1.7's layouts;
+  ``sangli_mma-937-compact`` (run 32) and not rerun on later layouts;
 * drc outside sign-off's default draw, which covered 59 of the 294 windows of
-  the large die and 41 of the 204 of the compact die on each release 1.7
-  layout (run 34). The remaining windows are left to the chip's drc of the
-  whole die. The draws recorded in run 33, and the windows that they left
-  unchecked, belong to the layouts of releases 1.3 to 1.5 and say nothing of
-  release 1.7's.
+  the large die and 41 of the 204 of the compact die on each release 1.7 and
+  1.8 layout (runs 34 and 35). The remaining windows are left to the chip's
+  drc of the whole die. The draws recorded in run 33, and the windows that
+  they left unchecked, belong to the layouts of releases 1.3 to 1.5 and say
+  nothing of later ones.

@@ -1,6 +1,72 @@
 Release notes
 =============
 
+Release 1.8
+-----------
+
+Release 1.8 of Sangli-MMA brings the port groups' mean clock insertion of
+``sangli_mma-937`` and ``sangli_mma-937-compact`` back within 10 ps of each
+level's reference, to which the chip is balanced, and replaces those two
+layouts. The RTL, ports, outlines, LEF abstracts, port budgets, references and
+locked limits are release 1.7's. ``sangli_mma`` keeps its release 1.7 layout,
+whose groups were within 3.6 ps, and ``sangli_mma-compact`` keeps its release
+1.7 layout, which still misses the window (see below). It is commit
+d84ddb6. The two levels' builds were made from clean checkouts with 8
+threads (``sangli_mma-937`` at ff62d0d, ``sangli_mma-937-compact`` at a35def1)
+and signed off by ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS with 28
+checks passed at each, and every own check passed (run 35).
+
+Release 1.7's trees were up to 29 ps later (937.5 MHz grade; compact level's
+ring group 44 ps) or 21 ps earlier (fast compact level) than the references,
+because the tree builder's depth follows the placement and the levels' clock
+settings had been chosen for release 1.3's. ``make route`` now sets each clock
+port's delay on the routed database from the port skew check's own figures,
+and stops the build if a group stays more than 10 ps off. The 937.5 MHz grade
+and the compact level build their trees with sink clusters of at most 30 µm,
+and both compact levels drive the ring clock's registers from one buffer at
+their centre, fed from the ring clock mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.8; release 1.7 in brackets)
+     - ``sangli_mma-937``
+     - ``sangli_mma-937-compact``
+   * - Port groups' means against the reference, SS (op, wr, rd, ring)
+     - +2.4, -8.4, +7.4 ps (+19.3, +26.7, +28.8)
+     - +5.5, +4.9, +3.7, +1.7 ps (-18.0, -20.9, -20.5, +7.3)
+   * - The same, FF
+     - +4.4, -3.4, +0.9 ps (+14.1, +15.9, +13.0)
+     - -1.3, +5.8, -1.3, +0.6 ps (-16.2, -10.3, -16.6, +3.1)
+   * - Chain set at the clock ports
+     - none
+     - ``clk``: two BUFx4f (SLVT); ``ring_clk``: none
+   * - Setup slack, SS
+     - +44.9 ps (+52.0)
+     - +47.9 ps (+64.1)
+   * - Hold slack at FF
+     - +10.3 ps (+10.3)
+     - +10.3 ps (+10.2)
+   * - Power, sustained workload, SS
+     - 33.850 mW (33.805); goal 33.9 mW
+     - 33.510 mW (33.470); goal 33.6 mW
+   * - Static IR drop, VDD / VSS
+     - 1.57% / 1.56% (1.55% / 1.56%)
+     - 1.74% / 1.66% (1.71% / 1.66%)
+
+Not closed in this release: ``sangli_mma-compact``. Its release 1.7 layout's
+``rd`` and ``ring`` groups are +10.2 and +44.1 ps off at SS. Run 35's two
+builds of it did not close: with the ring clock's one buffer beside the mux
+the insertion passed but 35 ring clock pins broke sign-off's 60 ps slew limit
+at TT (67.6 ps), and with the buffer at the registers' centre the ``clk`` tree
+came 11.1 ps and the ring 14.3 ps late, and the build stopped at the insertion
+step. The port skew check times both corners in one session, and a session of
+the FF corner alone read the fast compact level's ``op`` mean 5.7 ps later at
+FF (run 35); the references were measured by the same check, so the
+comparison is like for like, and the check was not changed. Still open as
+well: drc beyond sign-off's default draw on every layout, and the IR study
+with the macros at 2.93 mW, not rerun since release 1.3's and 1.5's layouts.
+
 Release 1.7
 -----------
 
