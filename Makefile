@@ -123,8 +123,12 @@ ECO := ECO_PLATFORM=$(PLATFORM_OUT) ECO_RESULTS=$(ORFS_RESULTS) ECO_REPORTS=$(OR
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) DONT_USE_CELLS="$(DONT_USE)"
 # the insertion ECO leaves a clock whose groups are within INSERTION_BAND ps of the reference,
 # and stops the build when one is left over INSERTION_LIMIT ps off, the port skew check's window;
-# its chains hold up to three buffers of these cells, whose delays at SS and FF differ
+# it may give each of a clock's first two buffers another of the sizes, in three threshold
+# voltages, within the tree builder's slew target of 60 ps at SS, and its chains hold up to
+# three buffers of the chain cells, whose delays at SS and FF differ
+INSERTION_SIZES := $(foreach vt,R L SL,$(foreach size,4f 6f 8 10 12f 16f,BUFx$(size)_ASAP7_75t_$(vt)))
 INSERTION := INSERTION_REFERENCE=$(INSERTION_REFERENCE) INSERTION_GRADE=$(GRADE) INSERTION_BAND=5 INSERTION_LIMIT=10 \
+	INSERTION_TOP=2 INSERTION_SIZES="$(INSERTION_SIZES)" INSERTION_SLEW=60 \
 	INSERTION_CHAIN=3 INSERTION_CELLS="BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
 	BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL"
 define eco_report
@@ -153,7 +157,7 @@ $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/3_place.def
 	test -f $(ORFS_RESULTS)/5_route.odb
 	$(ECO) $(INSERTION) $(ROUTER) flow/eco_insertion.tcl > $(BUILD)/eco_insertion.log 2>&1 \
 		|| { tail -20 $(BUILD)/eco_insertion.log; exit 1; }
-	grep -E '^eco insertion: .*(routed|chosen|no chain|with its chain|off the reference)' $(BUILD)/eco_insertion.log
+	grep -E '^eco insertion: .*(routed|top buffers|chosen|no change|no size|as changed|off the reference)' $(BUILD)/eco_insertion.log
 	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route_before_eco.odb
 	$(call eco_report,5_route_before_eco,eco_before)
 	for mode in func shift; do \

@@ -39,10 +39,14 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 # is compared with one abstract, written from the compact level's record build (run 28).
 LEF_REFERENCE = doc/lef_abstract_compact.txt
 
-# The ring clock's registers are driven by one BUFx16f at their centre, fed from the ring
-# clock mux (flow/post_cts.tcl), in place of the tree builder's tree, which put a BUFx3 on the
-# 55 um between them and made the ring group 43 ps later than the compact level's reference at
-# SS (run 35). The ring clock's port delay is then set on the routed database
-# (flow/eco_insertion.tcl).
+# The ring clock's registers are driven by one BUFx16f at their centre, fed by a BUFx12f beside
+# the ring clock mux that drives the 55 um to it (flow/post_cts.tcl), in place of the tree
+# builder's tree, which put a BUFx3 halfway and made the ring group 43 ps later than the
+# compact level's reference at SS (run 35). With one buffer beside the mux, its farthest clock
+# pins broke sign-off's 60 ps slew limit at TT, and with one at the centre, driven by the mux,
+# the long wire's slew was 65 ps at SS; the two buffers keep every slew of the ring clock's top
+# nets under 42 ps at SS (run 36). The insertion ECO (flow/eco_insertion.tcl) then sizes both to
+# set the ring group's insertion at SS and FF.
 export CLOCK_ONE_BUFFER = ring_clk
 export CLOCK_ONE_BUFFER_CELL = BUFx16f_ASAP7_75t_R
+export CLOCK_ONE_BUFFER_ROOT_CELL = BUFx12f_ASAP7_75t_R

@@ -2,16 +2,21 @@
 # balances the block to each port group's mean clock insertion in the level's reference
 # (INSERTION_REFERENCE, grade INSERTION_GRADE), and the port skew check holds each mean within
 # 10 ps of it at SS and FF. The tree builder's insertion moves by tens of ps when the placement
-# changes, so no setting fixes it ahead of the tree: each level's tree is built early, and here
-# each clock port with a reference gets a delay ahead of its loads, a chain of one to
-# INSERTION_CHAIN buffers of INSERTION_CELLS, that brings its groups' means nearest their
-# reference at both corners. The groups' means are the port skew check's own (scripts/
-# port_skew.tcl), run on this database as extracted with the platform's rules; a chain's delay
-# is timed in this session.
+# changes, so no setting fixes it ahead of the tree. Here each clock with a reference is moved
+# both ways: its top buffers (the buffers from the clock's root, the port or the one gate that
+# it feeds, down to the first that drives more than one load) may take another cell of
+# INSERTION_SIZES, a faster or slower one, and the port may get a delay ahead of its loads, a
+# chain of one to INSERTION_CHAIN buffers of INSERTION_CELLS. Cells of another threshold
+# voltage change a stage's delay at SS about three times as much as at FF, and a chain about
+# twice as much, so the two together set the means at both corners. The combination that
+# brings the groups' means nearest their reference at both corners is taken. The means are
+# the port skew check's own (scripts/port_skew.tcl), run on this database as extracted with
+# the platform's rules; each change's delay is timed in this session.
 #
 # A clock whose groups all lie within INSERTION_BAND ps of the reference is left as it is, and
-# the database too when no clock needs a chain. A clock whose best chain leaves a group more
-# than INSERTION_LIMIT ps off, as a tree later than the reference does, stops the build.
+# the database too when no clock needs a change. A size that leaves a pin of the clock's top
+# nets with a slew over INSERTION_SLEW ps at SS, and over its routed slew, is not taken. A
+# clock whose best combination leaves a group more than INSERTION_LIMIT ps off stops the build.
 set here [file dirname [info script]]
 set platform $::env(ECO_PLATFORM)
 set results $::env(ECO_RESULTS)
@@ -20,6 +25,8 @@ set band $::env(INSERTION_BAND)
 set limit $::env(INSERTION_LIMIT)
 set chain_most $::env(INSERTION_CHAIN)
 set cells $::env(INSERTION_CELLS)
+set sizes $::env(INSERTION_SIZES)
+set slew_limit $::env(INSERTION_SLEW)
 source [file join [file dirname [info script]] .. scripts port_groups.tcl]
 set reference [read_insertion_reference $::env(INSERTION_REFERENCE) $::env(INSERTION_GRADE)]
 
@@ -187,6 +194,80 @@ proc remove_chain {clock inserted} {
   }
 }
 
+# The clock's top buffers: from its root net (the port's, or the output of the one gate that
+# the port feeds), each buffer that is its net's only load, down to the first whose net has
+# more loads; at most INSERTION_TOP of them.
+proc top_buffers {clock} {
+  global block
+  set net [[$block findBTerm $clock] getNet]
+  set found {}
+  while {[llength $found] < $::env(INSERTION_TOP)} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+      break
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    } elseif {[llength $found] || [$net getName] ne [[[$block findBTerm $clock] getNet] getName]} {
+      break
+    }
+    set net [[lindex $outputs 0] getNet]
+  }
+  return $found
+}
+
+# worst slew, ps (the constraints' unit, in which the property is given), over the pins of the nets into and out of the given buffers
+proc top_slew {insts} {
+  set most 0.0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || !([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+        continue
+      }
+      foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        foreach property {slew_max_rise slew_max_fall} {
+          set slew [get_property $pin $property]
+          if {$slew ne "" && $slew > $most} {
+            set most $slew
+          }
+        }
+      }
+    }
+  }
+  return $most
+}
+
+# sizes, {inst master ...}; each swaps the instance's cell and returns the one it had (a buffer
+# that the flow holds untouched, as a level's one clock buffer, keeps that hold)
+proc swap_sizes {swaps} {
+  set was {}
+  foreach {inst master} $swaps {
+    lappend was $inst [$inst getMaster]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set swapped [$inst swapMaster $master]
+    $inst setDoNotTouch $held
+    if {!$swapped} {
+      utl::error FLW 949 "insertion: [$inst getName] cannot take the cell [$master getName]"
+    }
+  }
+  return $was
+}
+
+proc describe {swaps chain} {
+  set parts [lmap {inst master} $swaps {format "%s as %s" [$inst getName] [$master getName]}]
+  if {[llength $chain]} {
+    lappend parts "chain [join [lmap master $chain {$master getName}] +]"
+  }
+  return [expr {[llength $parts] ? [join $parts {, }] : "no change"}]
+}
+
 set means [measure routed]
 set clocks [lsort -unique [lmap {group entry} $means {dict get $entry clock}]]
 set masters {}
@@ -197,31 +278,78 @@ foreach cell $cells {
   }
   lappend masters $master
 }
+set size_masters {}
+foreach cell $sizes {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 946 "insertion: no cell $cell (INSERTION_SIZES)"
+  }
+  lappend size_masters $master
+}
 
-# For each clock off by more than the band: the delay of each cell alone at the port, read on a
-# register of the clock at both corners, then every chain of up to INSERTION_CHAIN cells ranked
-# by the sum of its cells' delays, and the best few timed as chains.
+# For each clock off by more than the band: the delay that each size of each top buffer and
+# each cell alone at the port add, read on a register of the clock at both corners; then every
+# combination of sizes and chain of up to INSERTION_CHAIN cells, ranked by the sum of its
+# parts' delays, and the best few timed whole.
 set chosen {}
 foreach clock $clocks {
   show $means $clock "as routed"
   set before [worst $means $clock 0 0]
   if {$before <= $band} {
-    report [format "%s: every group within %.1f ps of the reference (band %.1f ps), no chain" $clock $before $band]
+    report [format "%s: every group within %.1f ps of the reference (band %.1f ps), no change" $clock $before $band]
     continue
   }
   set group [lindex [dict keys [dict filter $means script {group entry} {expr {[dict get $entry clock] eq $clock}}]] 0]
   set probe [probe_path [dict get $groups $group] $clock]
   set base_ss [probe_delay $probe ss]
   set base_ff [probe_delay $probe ff]
+  set tops [top_buffers $clock]
+  set base_slew [top_slew $tops]
+  set allowed_slew [expr {max($slew_limit, $base_slew)}]
+  report [format "%s: top buffers %s, worst slew on their nets %.1f ps" $clock \
+    [join [lmap inst $tops {format "%s (%s)" [$inst getName] [[$inst getMaster] getName]}] ", "] $base_slew]
+
+  # each top buffer's options: as it is, or another size within the slew limit
+  set options {}
+  foreach inst $tops {
+    set own [list [list {} 0.0 0.0]]
+    foreach master $size_masters {
+      if {$master eq [$inst getMaster]} {
+        continue
+      }
+      set was [swap_sizes [list $inst $master]]
+      set ss [expr {[probe_delay $probe ss] - $base_ss}]
+      set ff [expr {[probe_delay $probe ff] - $base_ff}]
+      set slew [top_slew $tops]
+      swap_sizes $was
+      if {$slew <= $allowed_slew} {
+        lappend own [list [list $inst $master] $ss $ff]
+      }
+    }
+    lappend options $own
+  }
+  set sizings [list [list {} 0.0 0.0]]
+  foreach own $options {
+    set longer {}
+    foreach sizing $sizings {
+      lassign $sizing swaps ss ff
+      foreach option $own {
+        lassign $option swap one_ss one_ff
+        lappend longer [list [concat $swaps $swap] [expr {$ss + $one_ss}] [expr {$ff + $one_ff}]]
+      }
+    }
+    set sizings $longer
+  }
+
   set single {}
   foreach master $masters {
     set inserted [insert_chain $clock [list $master] insertion_trial]
     dict set single $master [list [expr {[probe_delay $probe ss] - $base_ss}] [expr {[probe_delay $probe ff] - $base_ff}]]
     remove_chain $clock $inserted
   }
-  # chains as sorted lists of cells, each ranked by its cells' summed delays
-  set chains [lmap master $masters {list $master}]
-  set last $chains
+  # chains as sorted lists of cells, the empty chain first
+  set chains [concat [list {}] [lmap master $masters {list $master}]]
+  set last [lrange $chains 1 end]
   for {set length 2} {$length <= $chain_most} {incr length} {
     set longer {}
     foreach chain $last {
@@ -232,7 +360,7 @@ foreach clock $clocks {
     lappend chains {*}$longer
     set last $longer
   }
-  set ranked {}
+  set chain_delays {}
   foreach chain $chains {
     set ss 0.0
     set ff 0.0
@@ -241,36 +369,49 @@ foreach clock $clocks {
       set ss [expr {$ss + $one_ss}]
       set ff [expr {$ff + $one_ff}]
     }
-    lappend ranked [list [worst $means $clock $ss $ff] $chain]
+    lappend chain_delays [list $chain $ss $ff]
   }
-  set best [list $before {} 0.0 0.0]
+  set ranked {}
+  foreach sizing $sizings {
+    lassign $sizing swaps size_ss size_ff
+    foreach entry $chain_delays {
+      lassign $entry chain chain_ss chain_ff
+      if {![llength $swaps] && ![llength $chain]} {
+        continue
+      }
+      lappend ranked [list [worst $means $clock [expr {$size_ss + $chain_ss}] [expr {$size_ff + $chain_ff}]] $swaps $chain]
+    }
+  }
+  set best [list $before {} {} 0.0 0.0]
   foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
-    set chain [lindex $entry 1]
+    lassign $entry predicted swaps chain
+    set was [swap_sizes $swaps]
     set inserted [insert_chain $clock $chain insertion_trial]
     set ss [expr {[probe_delay $probe ss] - $base_ss}]
     set ff [expr {[probe_delay $probe ff] - $base_ff}]
+    set slew [top_slew $tops]
     remove_chain $clock $inserted
+    swap_sizes $was
     set off [worst $means $clock $ss $ff]
-    report [format "%s: chain %s adds %.1f ps at SS and %.1f ps at FF, worst group %.1f ps off" $clock \
-      [join [lmap master $chain {$master getName}] +] $ss $ff $off]
-    if {$off < [lindex $best 0]} {
-      set best [list $off $chain $ss $ff]
+    report [format "%s: %s adds %.1f ps at SS and %.1f ps at FF, worst group %.1f ps off, slew %.1f ps" $clock \
+      [describe $swaps $chain] $ss $ff $off $slew]
+    if {$slew <= $allowed_slew && $off < [lindex $best 0]} {
+      set best [list $off $swaps $chain $ss $ff]
     }
   }
-  lassign $best off chain ss ff
-  if {![llength $chain]} {
-    report [format "%s: no chain brings the groups nearer than %.1f ps off as routed" $clock $before]
+  lassign $best off swaps chain ss ff
+  if {![llength $swaps] && ![llength $chain]} {
+    report [format "%s: no size or chain brings the groups nearer than %.1f ps off as routed" $clock $before]
     continue
   }
-  report [format "%s: chain %s chosen, %.1f ps at SS and %.1f ps at FF" $clock \
-    [join [lmap master $chain {$master getName}] +] $ss $ff]
-  dict set chosen $clock $chain
+  report [format "%s: %s chosen, %.1f ps at SS and %.1f ps at FF" $clock [describe $swaps $chain] $ss $ff]
+  dict set chosen $clock [list $swaps $chain]
 }
 
 if {![dict size $chosen]} {
   foreach clock $clocks {
     if {[worst $means $clock 0 0] > $limit} {
-      utl::error FLW 947 [format "insertion: %s is %.1f ps off its reference with no chain, over the limit of %.1f ps: the tree is later than the reference, and the level's tree settings must give an earlier one" \
+      utl::error FLW 947 [format "insertion: %s is %.1f ps off its reference, over the limit of %.1f ps, and no size of its top buffers or chain brings it nearer" \
         $clock [worst $means $clock 0 0] $limit]
     }
   }
@@ -280,8 +421,8 @@ if {![dict size $chosen]} {
   exit
 }
 
-# the chains placed and routed as the hold ECO does: fill out, only new cells move, their nets
-# and the ports' nets routed again
+# the changes placed and routed as the hold ECO does: fill out, only new and resized cells
+# move, their nets and the ports' nets routed again
 set fill_masters [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -297,7 +438,17 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set nets [dict create]
-dict for {clock chain} $chosen {
+dict for {clock change} $chosen {
+  lassign $change swaps chain
+  swap_sizes $swaps
+  foreach {inst master} $swaps {
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
   set port_net [[$block findBTerm $clock] getNet]
   dict set nets [$port_net getName] $port_net
   lassign [insert_chain $clock $chain insertion_delay] loads made
@@ -329,11 +480,11 @@ check_placement
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set means [measure chained]
 foreach clock $clocks {
-  show $means $clock "with its chain"
+  show $means $clock "as changed"
   set off [worst $means $clock 0 0]
   report [format "%s: worst group %.1f ps off the reference" $clock $off]
   if {$off > $limit} {
-    utl::error FLW 948 [format "insertion: %s is %.1f ps off its reference after its chain, over the limit of %.1f ps" $clock $off $limit]
+    utl::error FLW 948 [format "insertion: %s is %.1f ps off its reference after its change, over the limit of %.1f ps" $clock $off $limit]
   }
 }
 set channel [open $reports/5_insertion.txt w]

@@ -10,7 +10,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))compact_outline.mk
 export CLOCK_TRIM_SINKS =
 
 # The tree builder's own sink clusters, not the large grade's 30 um: this level's default tree
-# comes 18 to 21 ps earlier than its reference at SS, and the port insertion ECO adds the rest.
+# comes 18 to 21 ps earlier than its reference at SS, and the port insertion ECO adds the rest
+# by a chain at the clock port.
 export CTS_ARGS =
 INSERTION_REFERENCE = doc/port_insertion_937_compact.csv
 

@@ -31,5 +31,7 @@ export MACRO_CLOCK_CELLS = u_bank_cd_0* BUFx10_ASAP7_75t_R
 # Sink clusters of the clock tree span at most 30 um, which gives an earlier tree than the
 # builder's own clusters: the port groups' mean insertion on the routed layout came within
 # 8.4 ps of release 1.2's at SS and FF, where the default tree was up to 28.8 ps later
-# (run 35). The port insertion ECO can only add delay, so the tree must not come out late.
+# (run 35). The port insertion ECO moves the means by a few ps either way by sizing the tree's
+# top buffers, and adds larger delays by a chain, so a tree that comes out late by more than a
+# few ps cannot be brought back.
 export CTS_ARGS = -sink_clustering_max_diameter 30

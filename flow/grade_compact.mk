@@ -12,6 +12,6 @@ INSERTION_REFERENCE = doc/port_insertion_compact.csv
 
 # Sink clusters of the clock tree span at most 30 um: the default tree put the rd group 10 ps
 # later than the level's reference at SS, and with 30 um clusters the port groups of clk came
-# within 7.7 ps of it (run 35). The port insertion ECO can only add delay, so the tree must
-# not come out late.
+# within 7.7 to 11.1 ps of it (run 35). The port insertion ECO takes the rest off by sizing the
+# tree's top two buffers, about 7 ps at SS and 2 ps at FF (run 36).
 export CTS_ARGS = -sink_clustering_max_diameter 30

@@ -244,7 +244,9 @@ foreach name $trimmed {
 # registers lie 55 um from the ring clock mux, and the builder's tree put a BUFx3 halfway,
 # which made the ring group 43 ps later than the level's reference at SS (run 35). A buffer
 # beside the mux instead left the farthest clock pins at 67.6 ps of slew at TT, over
-# sign-off's 60 ps (run 35). The port's insertion ECO (flow/eco_insertion.tcl) then sets the
+# sign-off's 60 ps (run 35), and one at the centre, driven by the mux over the 55 um, left that
+# wire at 65 ps at SS (run 36): CLOCK_ONE_BUFFER_ROOT_CELL puts a buffer beside the root gate
+# to drive it. The insertion ECO (flow/eco_insertion.tcl) then sizes the buffers and sets the
 # clock's delay.
 proc tree_below {net parity} {
   set cells {}
@@ -317,10 +319,33 @@ foreach clock $one_buffer {
     }
     odb::dbInst_destroy $inst
   }
+  # CLOCK_ONE_BUFFER_ROOT_CELL, if set, is a buffer beside the root gate that drives the long
+  # wire to the one buffer, so that the gate's own drive does not set the wire's delay
+  set feed $root
+  set root_buffer ""
+  if {[info exists ::env(CLOCK_ONE_BUFFER_ROOT_CELL)] && $::env(CLOCK_ONE_BUFFER_ROOT_CELL) ne ""} {
+    set root_master [[ord::get_db] findMaster $::env(CLOCK_ONE_BUFFER_ROOT_CELL)]
+    if {$root_master eq "NULL"} {
+      utl::error FLW 969 "post cts: no cell $::env(CLOCK_ONE_BUFFER_ROOT_CELL) (CLOCK_ONE_BUFFER_ROOT_CELL)"
+    }
+    if {$gate ne ""} {
+      lassign [$gate getLocation] root_x root_y
+    } else {
+      lassign [[$block findBTerm $clock] getFirstPinLocation] found root_x root_y
+    }
+    set root_buffer [odb::dbInst_create $block $root_master clock_one_root_$clock]
+    set feed [odb::dbNet_create $block clock_one_root_net_$clock]
+    $feed setSigType CLOCK
+    [$root_buffer findITerm A] connect $root
+    [$root_buffer findITerm Y] connect $feed
+    $root_buffer setLocation $root_x $root_y
+    $root_buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$root_buffer getName]]
+  }
   set buffer [odb::dbInst_create $block $master clock_one_buffer_$clock]
   set net [odb::dbNet_create $block clock_one_net_$clock]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $root
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   foreach sink $sinks {
     [lindex $sink 0] connect $net
@@ -328,7 +353,7 @@ foreach clock $one_buffer {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set_dont_touch [get_cells [$buffer getName]]
-  puts "post cts: $clock, [llength $sinks] sinks driven by [$buffer getName] ([$master getName]) at their centre, fed from [$root getName], [llength $cells] tree cells taken out"
+  puts "post cts: $clock, [llength $sinks] sinks driven by [$buffer getName] ([$master getName]) at their centre, fed from [$root getName][expr {$root_buffer ne "" ? " through [$root_buffer getName] ([$root_master getName]) beside the root" : ""}], [llength $cells] tree cells taken out"
 }
 
 # The SDC is read again once the tree stands, so that the port budgets count from the mean
