@@ -11,7 +11,7 @@ export CLOCK_TRIM_SINKS =
 
 # The tree builder's own sink clusters, not the large grade's 30 um: this level's default tree
 # comes 18 to 21 ps earlier than its reference at SS, and the port insertion ECO adds the rest
-# by a chain at the clock port.
+# by a chain at the clock port, with the tree's top buffers sized (run 36).
 export CTS_ARGS =
 INSERTION_REFERENCE = doc/port_insertion_937_compact.csv
 

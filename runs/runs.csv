@@ -46,3 +46,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 35-insertion,c3b36bc,signoff --record (sangli_mma-compact),+54.6,0,+10.2,0,0,9009.5,51627,"SIGNOFF FAIL: clocks, 35 ring clock pins over the 60 ps slew limit at TT (67.6 ps at u_ring_reset.stage1) with the ring clock's one BUFx10 beside the mux; own port skew passed (ring -6.5 ps at SS); 31.269 mW; the layout was replaced"
 35-insertion,a35def1,route (sangli_mma-compact),,,,,,,,"stopped by the insertion step: clk 11.1 ps off (op at SS) with no chain, ring +14.3 ps at SS, with the ring clock's one BUFx16f at its registers' centre; the level keeps its release 1.7 layout"
 35-insertion,a35def1,signoff --record (sangli_mma-937-compact),+47.9,0,+10.3,0,0,9009.3,51446,"SIGNOFF PASS, 28 checks; 33.510 mW of its 33.6 mW goal; IR 1.74% of the 1.8% share; own port skew passes: op, wr, rd, ring +5.5, +4.9, +3.7, +1.7 ps at SS against the level's reference, two BUFx4f ahead of the clk tree"
+36-two-way-insertion,f289b9d,route (sangli_mma-compact),,,,,,,,"clean clone on a new machine reproduced run 35's stop: clk 11.1 ps off (op at SS) with no chain, ring +14.3 ps at SS; the chains timed added 12.4 to 22.4 ps at SS"
+36-two-way-insertion,before d2c9ce1,route (sangli_mma-compact) x3,,,,,,,,"ring clock buffer beside the mux driving the centre BUFx16f: BUFx6f, BUFx12f, BUFx16f gave the ring +16.7, +11.3, +12.9 ps at SS as routed; BUFx12f kept the top nets under 30 ps of slew at SS and was taken"
+36-two-way-insertion,cd4b4e6,signoff --record (sangli_mma),+143.3,0,+10.3,0,0,8929.3,50582,"build of d2c9ce1; SIGNOFF PASS, 28 checks; 31.570 mW; IR 1.40%; own port skew passes within 3.6 ps, no change by the insertion step; recorded figures equal run 34's"
+36-two-way-insertion,cd4b4e6,signoff --record (sangli_mma-937),+45.4,0,+10.3,0,0,9031.2,51831,"build of d2c9ce1; SIGNOFF PASS, 28 checks; 33.851 mW of its 33.9 mW goal; IR 1.57%; own port skew passes: op, wr, rd +2.9, -7.6, +7.9 ps at SS with the tree's top two buffers as LVT and an LVT BUFx4f at the port"
+36-two-way-insertion,cd4b4e6,signoff --record (sangli_mma-compact),+118.8,0,+10.5,0,0,9007.5,51786,"build of d2c9ce1; SIGNOFF PASS, 28 checks; 31.431 mW, within the 31.5 mW target; IR 1.56%; own port skew passes: op, wr, rd, ring +2.1, -5.3, -0.8, -1.3 ps at SS and +5.7, -1.0, +1.0, +3.1 ps at FF, with the clk tree's second buffer as LVT BUFx12f and the ring clock's two buffers resized"
+36-two-way-insertion,cd4b4e6,signoff --record (sangli_mma-937-compact),+26.0,0,+10.0,0,0,8979.3,51024,"build of d2c9ce1; SIGNOFF PASS, 28 checks; 33.486 mW of its 33.6 mW goal; IR 1.72%; own port skew passes: op, wr, rd, ring +3.0, +2.3, +1.0, +0.0 ps at SS; setup worst path wr_addr[6] into the operation queue through five port hold buffers"

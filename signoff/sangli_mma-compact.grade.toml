@@ -11,9 +11,10 @@ sdc = ["constraints/sangli_mma.func.sdc"]
 name = "shift"
 sdc = ["constraints/sangli_mma.shift.sdc"]
 
-# the power that the level's routed layout shows at the workload (31.546 mW in all,
+# the power that the level's release 1.7 layout showed at the workload (31.546 mW in all,
 # run 34), rounded up to 0.1 mW, so that no later change can lose it; the level's target
-# of no more than 31.5 mW is missed by 0.046 mW, which the integration notes state
+# of no more than 31.5 mW, which that layout missed by 0.046 mW, is met by the release 1.9
+# layout (31.431 mW, run 36)
 [[goal]]
 figure = "power_mw"
 max = 31.6
