@@ -73,16 +73,17 @@ edge are required and not a spare.
      - 2.5%, 15.75 mV
      - the specification
    * - Block's drop from its M7 pins, VDD / VSS
-     - 1.40% / 1.39% (1.55% / 1.56% in the 937.5 MHz grade)
-     - sign-off, run 34
+     - 1.40% / 1.39% (1.57% / 1.56% in the 937.5 MHz grade)
+     - sign-off, run 36
    * - Left for the chip grid down to the pins
-     - about 1.1% (0.94% in the 937.5 MHz grade)
+     - about 1.1% (0.93% in the 937.5 MHz grade)
      - difference
 
 The register-file macros are taken at 2.5 mW each, an estimate, since they
 carry no power data. The block draws 31.570 mW in all at SS on the sustained
-workload (release 1.7, run 34), 20.03 mW of it in the macros and 11.54 mW in
-the cells, and 33.805 mW in the 937.5 MHz grade, 13.77 mW of it in the cells.
+workload (release 1.9, run 36, as in release 1.7), 20.0 mW of it in the
+macros and 11.57 mW in the cells, and 33.851 mW in the 937.5 MHz grade,
+13.85 mW of it in the cells.
 
 Clocks and resets
 -----------------
@@ -110,20 +111,19 @@ registers, which the parent's clock must allow for. The project's own skew
 check measures these insertions from the clock pin to the registers' clock
 pins, and holds each group's mean within 10 ps of the level's reference at SS
 and FF. The reference of both large grades is release 1.2's means of the
-``clk`` groups (``doc/port_insertion.csv``), to which the chip is balanced. Three
-levels' groups are within their window: the 800 MHz grade's on its release 1.7
-layout (run 34), where the ``ring`` group, which that reference does not list,
-is within 2 ps of release 1.2's, and the 937.5 MHz grade's and the fast compact
-level's on their release 1.8 layouts (run 35; see "Speed grades" and "Fast
-compact level"). A chip balanced to these references needs no change for
-them. The compact level's release 1.7 layout misses its window (see its
-section and "Open items"). The flow sets each clock
-port's delay on the routed layout so that the means stay in their windows
-whatever the clock tree's depth. The FF means are the check's, which times
-both corners in one session; a session with the FF corner alone, as sign-off
-times a corner, read the ``op`` group of release 1.7's fast compact layout
-5.7 ps later (run 35). The references were measured the same way, so the
-comparison holds like with like.
+``clk`` groups (``doc/port_insertion.csv``), to which the chip is balanced.
+Every level's groups are within their window on its release 1.9 layout
+(run 36; see "Speed grades", "Compact-outline level" and "Fast compact
+level"); in the 800 MHz grade the ``ring`` group, which that reference does
+not list, is within 2 ps of release 1.2's. A chip balanced to these
+references needs no change for any level. The flow sets each clock's
+insertion on the routed layout, by the sizes of the clock tree's top two
+buffers and a delay at the clock port, so that the means stay in their
+windows whatever the clock tree's depth. The FF means are the check's, which
+times both corners in one session; a session with the FF corner alone, as
+sign-off times a corner, read the ``op`` group of release 1.7's fast compact
+layout 5.7 ps later (run 35). The references were measured the same way, so
+the comparison holds like with like.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +159,8 @@ comparison holds like with like.
      - 51.8 ps (51.2)
      - -2.5 / +1.5 ps
 
-Release 1.2's means are in brackets.
+The 800 MHz grade's release 1.9 layout (run 36), whose figures equal release
+1.7's; release 1.2's means are in brackets.
 
 Either reset can be applied alone, with the effects listed in
 :doc:`interface`, section "Reset". The ring clock is needed by the core
@@ -299,10 +300,10 @@ view's clock-to-output arcs carry none. ``make timing-model-check`` times a
 small top that holds the block as its view, under the block's port budgets,
 and compares every port's setup and hold slack with the routed block's own
 timing at the same corner. The model may be at most 2 ps more optimistic and
-at most 25 ps more pessimistic than the block. In run 34 the model was at most
-0.8 ps optimistic in every level checked, and at most 8.0 ps pessimistic at SS
-and 5.0 ps at FF in the 800 MHz grade, 6.3 and 2.9 ps in the 937.5 MHz grade
-15.8 and 8.0 ps in ``sangli_mma-compact`` and 7.5 and 4.2 ps in
+at most 25 ps more pessimistic than the block. In run 36 the model was at most
+0.8 ps optimistic in every level, and at most 8.0 ps pessimistic at SS and
+5.0 ps at FF in the 800 MHz grade, 8.0 and 7.6 ps in the 937.5 MHz grade,
+9.0 and 5.4 ps in ``sangli_mma-compact`` and 7.5 and 5.2 ps in
 ``sangli_mma-937-compact``.
 
 The views leave out the paths inside the block, the crossings between ``clk``
@@ -323,7 +324,7 @@ names). The grades drop into the same chip floorplan with the same LEF
 abstract: ``make lef-compare`` holds each grade's LEF to the committed
 summary of the 800 MHz grade's outline, pins and layers
 (``doc/lef_abstract.txt``). What differs for the integrator, with the figures
-of run 34 for the 800 MHz grade and run 35 for the 937.5 MHz grade:
+of run 36 (release 1.9):
 
 .. list-table::
    :header-rows: 1
@@ -348,18 +349,18 @@ of run 34 for the 800 MHz grade and run 35 for the 937.5 MHz grade:
        tree and cells, and the SDC its period
    * - Mean clock insertion at SS, ``clk`` registers
      - 255.1 to 259.7 ps (port groups of ``op``, ``wr`` and ``rd``)
-     - 265.3 to 282.3 ps (release 1.8, run 35)
+     - 266.1 to 282.8 ps
    * - Power, sustained workload, SS
      - 31.570 mW
-     - 33.850 mW (run 35)
+     - 33.851 mW
    * - Static IR drop from the block's pins, VDD / VSS
      - 1.40% / 1.39%, within the block's share of 1.6% of the large
        outline's split
-     - 1.57% / 1.56% (run 35), within the same share. The drop with the macros at
+     - 1.57% / 1.56%, within the same share. The drop with the macros at
        2.93 mW was measured on release 1.3's layout only (see below).
 
 The 937.5 MHz grade's port registers, measured as in "Clocks and resets"
-(release 1.8, run 35; release 1.2's means in brackets):
+(release 1.9, run 36; release 1.2's means in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -373,20 +374,20 @@ The 937.5 MHz grade's port registers, measured as in "Clocks and resets"
    * - ``op_*``
      - ``clk``
      - 98
-     - 275.8 ps (273.4)
-     - 142.0 ps (137.6)
-     - -21.7 / +6.2 ps
+     - 276.3 ps (273.4)
+     - 145.2 ps (137.6)
+     - -21.8 / +6.1 ps
    * - ``wr_*``
      - ``clk``
      - 1,117
-     - 265.3 ps (273.7)
-     - 135.8 ps (139.2)
-     - -17.3 / +17.8 ps
+     - 266.1 ps (273.7)
+     - 139.3 ps (139.2)
+     - -17.1 / +17.9 ps
    * - ``rd_*``
      - ``clk``
      - 270
-     - 282.3 ps (274.9)
-     - 147.7 ps (146.8)
+     - 282.8 ps (274.9)
+     - 150.9 ps (146.8)
      - -15.2 / +12.0 ps
    * - ``ring_*``
      - ``ring_clk``
@@ -396,8 +397,8 @@ The 937.5 MHz grade's port registers, measured as in "Clocks and resets"
      - -0.7 / +0.8 ps
 
 The means of ``op``, ``wr`` and ``rd`` lie within the 10 ps window around
-release 1.2's that these notes hold, at +2.4, -8.4 and +7.4 ps at SS and
-+4.4, -3.4 and +0.9 ps at FF, so a chip balanced to release 1.2 needs no
+release 1.2's that these notes hold, at +2.9, -7.6 and +7.9 ps at SS and
++7.6, +0.1 and +4.1 ps at FF, so a chip balanced to release 1.2 needs no
 change for this grade. The ``ring`` group, which the reference does not list,
 is 37.0 ps later at SS than release 1.2's, which its 5 ns port budgets absorb.
 The chip's grid must serve the grade's higher current with the same joins as
@@ -409,12 +410,12 @@ in one floorplan, so they keep one split: at most 1.6% per rail in the block,
 each macro at 2.5 mW, and at most 0.9% in the chip's grid from the chip's
 supply to the block's pins. The block's share is held by a goal in each large
 level's sign-off configuration (``ir_drop_pct`` at most 1.6), which passed on
-both levels: the 800 MHz grade drops 1.40% / 1.39% (run 34) and the
-937.5 MHz grade 1.57% / 1.56% (run 35). With each macro at 2.93 mW (2.5 mW scaled by
+both levels: the 800 MHz grade drops 1.40% / 1.39% and the 937.5 MHz grade
+1.57% / 1.56% (run 36). With each macro at 2.93 mW (2.5 mW scaled by
 937.5/800, at the 937.5 MHz clock), release 1.3's layout of the 937.5 MHz
 grade dropped 1.58% on VDD and 1.59% on VSS, at 36.715 mW (run 33), within
 the block's 1.6%. That study was measured on release 1.3's layout and was not
-rerun on release 1.7's or 1.8's, which drop more at 2.5 mW a macro, so it does not
+rerun on the layouts of releases 1.7 to 1.9, which drop more at 2.5 mW a macro, so it does not
 show that the delivered layout keeps the block's 1.6% with the macros at
 2.93 mW. The figures are estimates, since the macros carry no power data. The
 800 MHz grade has no such study, because 2.93 mW belongs to the 937.5 MHz
@@ -429,7 +430,7 @@ netlist, clock, function, pins and port budgets on a smaller L of the same
 proportions, for a SIMD floorplan whose vector register file fits the smaller
 notch. It has its own LEF abstract (``make GRADE=compact lef-compare`` holds
 its LEF view to ``doc/lef_abstract_compact.txt``), its own chip floorplan and
-its own insertion figures. Release 1.7, run 34, unless another run is named.
+its own insertion figures. Release 1.9, run 36, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -460,23 +461,24 @@ its own insertion figures. Release 1.7, run 34, unless another run is named.
        ``VDD`` strap at x 99.712 to 100.256 µm straddles the inner corner's x
        and ends inside the L, so it has a pin on the south edge only.
    * - Mean insertion op, wr, rd, ring at SS
-     - 253.4, 258.3, 255.5, 120.3 ps (spread about each mean within -11.3 /
-       +35.6 ps)
+     - 252.8, 249.0, 244.5, 74.9 ps (spread about each mean within -9.9 /
+       +16.8 ps)
    * - The same at FF
-     - 130.0, 130.8, 130.5, 60.8 ps
+     - 131.5, 128.5, 127.0, 42.4 ps
    * - Means against the level's reference (``doc/port_insertion_compact.csv``)
-     - +2.7, +4.0, +10.2, +44.1 ps at SS and +4.2, +1.3, +4.5, +21.5 ps at
-       FF. ``rd`` at SS and ``ring`` at both corners are outside the 10 ps
-       window (see "Open items").
+     - +2.1, -5.3, -0.8, -1.3 ps at SS and +5.7, -1.0, +1.0, +3.1 ps at FF,
+       within the 10 ps window. The flow gave the ``clk`` tree's second
+       buffer an LVT BUFx12f, and the ring clock's two buffers an LVT BUFx6f
+       beside the mux and an SLVT BUFx6f at the registers' centre.
    * - Power, sustained workload, SS
-     - 31.546 mW (cells 11.514 mW, macros 20.03 mW), 0.046 mW above the
-       level's target of 31.5 mW
+     - 31.431 mW (cells 11.431 mW, macros 20.00 mW), within the level's target
+       of 31.5 mW
    * - Static IR drop from the block's pins, VDD / VSS
-     - 1.59% / 1.54%, within the block's share of 1.8% of the split that both
+     - 1.56% / 1.50%, within the block's share of 1.8% of the split that both
        compact levels keep (section "Fast compact level"); 0.7% is left to the
        chip grid
    * - Hold inside the block, both modes
-     - +9.6 ps at FF, +17.6 ps at TT, +24.1 ps at SS
+     - +10.5 ps at FF, +18.0 ps at TT, +27.7 ps at SS
 
 The CD row stands 10.1 µm under the result edge in the 66.96 µm east arm, so
 the joins on the result edge feed its straps as in the other grades, and the
@@ -495,8 +497,7 @@ share one LEF abstract (``make GRADE=937-compact lef-compare`` holds the
 level's LEF view to ``doc/lef_abstract_compact.txt``, 2,722 entries equal),
 so the box, notch, pins, layers and supply pins above hold for either, and a
 chip can take either speed grade into the same notch. What differs is timing,
-clock insertion and power. Release 1.8, run 35, unless another run is named;
-the compact level's figures are release 1.7's (run 34).
+clock insertion and power. Release 1.9, run 36, for both levels.
 
 .. list-table::
    :header-rows: 1
@@ -509,30 +510,31 @@ the compact level's figures are release 1.7's (run 34).
      - ``clk`` 1.0666 ns in func, 10 ns in shift; ``ring_clk`` 10 ns
      - ``clk`` 1.25 ns in func there
    * - Mean insertion op, wr, rd, ring at SS
-     - 307.7, 309.8, 303.7, 85.0 ps
-     - +54.3, +51.5, +48.2, -35.3 ps
+     - 305.2, 307.2, 301.0, 83.3 ps
+     - +52.4, +58.2, +56.5, +8.4 ps
    * - The same at FF
-     - 157.2, 159.4, 158.1, 44.9 ps
-     - +27.2, +28.6, +27.6, -15.9 ps
+     - 156.6, 158.6, 157.3, 46.6 ps
+     - +25.1, +30.1, +30.3, +4.2 ps
    * - Means against the level's reference
        (``doc/port_insertion_937_compact.csv``)
-     - +5.5, +4.9, +3.7, +1.7 ps at SS and -1.3, +5.8, -1.3, +0.6 ps at FF,
-       within the 10 ps window. The flow put two buffers ahead of the ``clk``
-       port's tree and none at ``ring_clk``.
+     - +3.0, +2.3, +1.0, +0.0 ps at SS and -1.9, +5.0, -2.1, +2.3 ps at FF,
+       within the 10 ps window. The flow gave the ``clk`` tree's first two
+       buffers a BUFx16f and an LVT BUFx8 and put an LVT BUFx2 ahead of them
+       at the port, and left ``ring_clk`` as routed.
      - The levels have separate references.
    * - Power, sustained workload at 937.5 MHz, SS
-     - 33.510 mW (cells 13.476 mW, macros 20.03 mW); goal 33.6 mW
-     - +1.96 mW; the level was aimed at 33.3 mW
+     - 33.486 mW (cells 13.486 mW, macros 20.00 mW); goal 33.6 mW
+     - +2.06 mW; the level was aimed at 33.3 mW
    * - Static IR drop from the block's pins, VDD / VSS
-     - 1.74% / 1.66%
-     - +0.15 / +0.12 points
+     - 1.72% / 1.66%
+     - +0.16 / +0.16 points
    * - Hold inside the block, both modes
-     - +10.3 ps at FF, +19.8 ps at TT, +28.1 ps at SS
-     - +0.7 / +2.2 / +4.0 ps
+     - +10.0 ps at FF, +18.8 ps at TT, +24.5 ps at SS
+     - -0.5 / +0.8 / -3.2 ps
 
-The clock arrives about 48 to 54 ps later at the ``clk`` port registers at SS
-than in the compact 800 MHz level's release 1.7 layout, and about 35 ps
-earlier at the ``ring`` registers. A chip that plans its notch for both speed grades therefore takes
+The clock arrives about 52 to 58 ps later at the ``clk`` port registers at SS
+than in the compact 800 MHz level, and about 8 ps later at the ``ring``
+registers. A chip that plans its notch for both speed grades therefore takes
 each level's own timing views and insertion figures. The pins and their order
 are the same.
 
@@ -542,8 +544,8 @@ grid in one floorplan, so they keep one split: at most 1.8% per rail in the
 block, each macro at 2.5 mW, and at most 0.7% in the chip's grid from the
 chip's supply to the block's pins. The block's share is held by a goal in
 each compact level's sign-off configuration (``ir_drop_pct`` at most 1.8),
-which passed on both levels: ``sangli_mma-compact`` drops 1.59% / 1.54%
-(run 34) and ``sangli_mma-937-compact`` 1.74% / 1.66% (run 35). With each macro at
+which passed on both levels: ``sangli_mma-compact`` drops 1.56% / 1.50% and
+``sangli_mma-937-compact`` 1.72% / 1.66% (run 36). With each macro at
 2.93 mW (2.5 mW scaled by 937.5/800), release 1.5's layout of the 937.5 MHz
 level dropped 1.83% on VDD and 1.77% on VSS, at 36.955 mW (run 32). VDD then
 stood 0.03 points over the block's 1.8%, so a chip whose macros draw that much
@@ -556,36 +558,28 @@ data.
 Open items
 ----------
 
-``sangli_mma`` and ``sangli_mma-compact`` are release 1.7's layouts, signed
-off in run 34; ``sangli_mma-937`` and ``sangli_mma-937-compact`` were built
-again for release 1.8 and signed off in run 35. Hold is at least 9.6 ps at every corner in both modes inside the
-block, in every level (``sangli_mma-compact`` at FF), so no input needs flat
-timing at the parent for hold. What stays with the parent:
+All four levels are release 1.9's layouts, built from one checkout and signed
+off in run 36. Hold is at least 10.0 ps at every corner in both modes inside
+the block, in every level (``sangli_mma-937-compact`` at FF), so no input needs
+flat timing at the parent for hold. What stays with the parent:
 
 * the supply joins on the notch edge (see "Supply");
 * the register-file macros, whose timing and power in these views are
   estimates from a typical view and 2.5 mW a macro;
-* the clock insertion of ``sangli_mma-compact``, whose ``rd`` group's mean is
-  off its reference by +10.2 ps at SS and the ``ring`` group's by +44.1 ps at
-  SS and +21.5 ps at FF (run 34). The chip's clock must be balanced to the
-  means in "Compact outline level". Run 35's two builds of the level did not
-  close (one broke the ring clock's slew limit, the other left ``clk`` 11.1 ps
-  and the ring 14.3 ps late);
 * the FF clock insertion, which the port skew check reads with both corners
   in one session, about 5 ps earlier than a session of the FF corner alone
   (run 35; see "Clocks and resets");
 * the power at SS on the sustained workload, which the chip's budget must
-  take: ``sangli_mma`` 31.570 mW (run 34) and ``sangli_mma-937`` 33.850 mW
-  (run 35), 0.16 and 0.58 mW above release 1.3's layouts,
-  ``sangli_mma-compact`` 31.546 mW (run 34), 0.046 mW above its 31.5 mW
-  target, and ``sangli_mma-937-compact`` 33.510 mW (run 35), against the
-  33.3 mW that it was aimed at;
+  take: ``sangli_mma`` 31.570 mW and ``sangli_mma-937`` 33.851 mW, 0.16 and
+  0.58 mW above release 1.3's layouts, ``sangli_mma-compact`` 31.431 mW,
+  within its 31.5 mW target, and ``sangli_mma-937-compact`` 33.486 mW, against
+  the 33.3 mW that it was aimed at (run 36);
 * the static IR drop with each macro at 2.93 mW, which was measured on
   release 1.3's layout of ``sangli_mma-937`` (run 33) and release 1.5's of
   ``sangli_mma-937-compact`` (run 32) and not rerun on later layouts;
 * drc outside sign-off's default draw, which covered 59 of the 294 windows of
-  the large die and 41 of the 204 of the compact die on each release 1.7 and
-  1.8 layout (runs 34 and 35). The remaining windows are left to the chip's
+  the large die and 41 of the 204 of the compact die on each release 1.9
+  layout (run 36). The remaining windows are left to the chip's
   drc of the whole die. The draws recorded in run 33, and the windows that
   they left unchecked, belong to the layouts of releases 1.3 to 1.5 and say
   nothing of later ones.

@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Release 1.9
+-----------
+
+Release 1.9 of Sangli-MMA brings ``sangli_mma-compact``'s port groups' mean
+clock insertion within 10 ps of its reference, the last level that missed its
+window, and signs off all four levels again: the release is signed off in
+full, with an empty pending list. The RTL, ports, outlines, placements, LEF
+abstracts, port budgets, references and locked limits are release 1.8's. It
+is commit 29d1576. All four levels were built from one clean checkout of d2c9ce1
+with 8 threads and signed off by ``make signoff SIGNOFF_FLAGS=--record``:
+SIGNOFF PASS with 28 checks passed at each, and every own check passed
+(run 36).
+
+The insertion step on the routed database could only add delay at a clock
+port, and the compact level's ``clk`` tree came out 11.1 ps late. The step
+now also gives the clock tree's top two buffers other sizes and threshold
+voltages, which move the means a few ps either way, and takes the
+combination of sizes and port chain that brings the groups nearest their
+reference at SS and FF. On both compact levels the ring clock's centre
+buffer is fed over its 55 µm by a BUFx12f beside the ring clock mux, which
+keeps the ring clock's top nets under 42 ps of slew at SS. The step changed
+the 937.5 MHz grade's and the fast compact level's trees too, so both were
+built and signed off again; ``sangli_mma``'s groups are within 3.6 ps as
+routed, the step leaves it as it is, and its recorded figures equal release
+1.7's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.9; the level's previous release in brackets)
+     - ``sangli_mma-937``
+     - ``sangli_mma-compact``
+     - ``sangli_mma-937-compact``
+   * - Port groups' means against the reference, SS (op, wr, rd, ring)
+     - +2.9, -7.6, +7.9 ps (+2.4, -8.4, +7.4)
+     - +2.1, -5.3, -0.8, -1.3 ps (+2.7, +4.0, +10.2, +44.1)
+     - +3.0, +2.3, +1.0, +0.0 ps (+5.5, +4.9, +3.7, +1.7)
+   * - The same, FF
+     - +7.6, +0.1, +4.1 ps (+4.4, -3.4, +0.9)
+     - +5.7, -1.0, +1.0, +3.1 ps (+4.2, +1.3, +4.5, +21.5)
+     - -1.9, +5.0, -2.1, +2.3 ps (-1.3, +5.8, -1.3, +0.6)
+   * - Setup slack, SS
+     - +45.4 ps (+44.9)
+     - +118.8 ps (+81.8)
+     - +26.0 ps (+47.9)
+   * - Hold slack at FF
+     - +10.3 ps (+10.3)
+     - +10.5 ps (+9.6)
+     - +10.0 ps (+10.3)
+   * - Power, sustained workload, SS
+     - 33.851 mW (33.850); goal 33.9 mW
+     - 31.431 mW (31.546); goal 31.6 mW, target 31.5 mW
+     - 33.486 mW (33.510); goal 33.6 mW
+   * - Static IR drop, VDD / VSS
+     - 1.57% / 1.56% (1.57% / 1.56%)
+     - 1.56% / 1.50% (1.59% / 1.54%)
+     - 1.72% / 1.66% (1.74% / 1.66%)
+
+The fast compact level's setup slack fell to +26.0 ps: its worst path, from
+``wr_addr[6]`` into the operation queue, carries five hold buffers of the
+port hold ECO. Still open: drc beyond sign-off's default draw on every
+layout, and the IR study with the macros at 2.93 mW, not rerun since release
+1.3's and 1.5's layouts. The port skew check's FF reading, about 5 ps
+earlier than a session of the FF corner alone (run 35), is unchanged.
+
 Release 1.8
 -----------
 
