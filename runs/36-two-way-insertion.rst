@@ -101,6 +101,12 @@ What changed in the flow
   of dont_touch instance clock_one_buffer_ring_clk``); the step now lifts the
   hold for the swap and sets it again.
 
+The step's stop was seen once more on a bad input: given a limit of 1 ps
+(``INSERTION_LIMIT=1``) on the compact level's routed database of the
+starting point, it applied its best change and stopped with ``[ERROR
+FLW-0948] insertion: clk is 7.4 ps off its reference after its change, over
+the limit of 1.0 ps`` (exit status 1).
+
 Builds
 ------
 
